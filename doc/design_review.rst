@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding was worked as a concrete
+case, and the plan was changed as the fix column says. Findings S1 to S4 come from a second reading of the plan and
+were settled in the specification before the RTL was written. The last column names the bench run, assertion or
+flow run that covers the case. Bench runs are selected with ``+test=NAME`` on the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After one commit both handshake toggles are 1. A ring reset clears the request, so the pixel side loads the
+       ring's reset values at the next frame and the ring refuses writes until a frame arrives. A pixel reset keeps
+       or loses the configuration depending on the number of earlier commits. The status handshake fails alike.
+     - serious
+     - The toggles were replaced by four-phase level handshakes. Each side drops its half on its own reset and the
+       other side waits for it to fall before a new transfer, so no transfer happens by accident. The shadow copy
+       is always reloaded once after a pixel reset, and a commit is refused while that reload is pending.
+     - ``reset_pixel_odd``, ``reset_pixel_even``, ``reset_ring``
+   * - R2
+     - A commit loaded at the first beat of frame N+1 applies to the tail of frame N, whose point 1023, last
+       dynamic-program step, backtrack and output are still running.
+     - serious
+     - The configuration travels with the data. The peak unit takes its copy at the frame's point 0, the path-cost
+       unit at its point 0 candidates, and the backtrack and output at backtrack start.
+     - ``commits``
+   * - R3
+     - A 31-beat window-row leaves a word of an older row in the line buffer, and a 33-beat row wraps onto the
+       other window's word 0.
+     - serious
+     - At most 32 beats of a window-row are written. Any window-row of other than 32 beats aborts the frame, which
+       discards every later candidate of that frame and gives no profile.
+     - ``malformed``
+   * - R4
+     - A frame cut short, or a skipped frame tag, gives two frames the same slot addressing parity, so the next
+       frame overwrites entries that the earlier backtrack has not read.
+     - serious
+     - The parity counts complete frames and is never taken from the tag. An incomplete frame writes no further
+       candidates and gives no profile.
+     - ``malformed``, with the overwrite assertion in the candidate store
+   * - R5
+     - An abandoned profile, or a pixel reset in mid-output, breaks AXI4-Stream framing.
+     - serious
+     - An offered beat is held until accepted. On abandon the prefetched next beat is sent with ``m_axis_tlast``,
+       which then marks a short profile. A profile cut by a pixel reset has no ``m_axis_tlast`` and is discarded
+       by the receiver.
+     - ``backpressure``, ``reset_pixel_even``, with the bench's AXI4-Stream assertions
+   * - R6
+     - A ring node whose reset ends inside a packet takes a mid-packet byte as a header and writes a register
+       chosen by data.
+     - serious
+     - Packets are exactly three consecutive valid bytes. A node drops a packet of any other length, and after
+       its reset ignores input until it has seen ``ring_in_valid`` low.
+     - ``reset_ring``, ``ring``
+   * - R7
+     - The 39-bit slot word cannot hold position, exact strength, width and backpointer.
+     - serious
+     - The slot word holds a saturated 12-bit strength code and a saturated 8-bit width. The path-cost unit keeps
+       exact strengths in its own registers, and confidence is defined on the stored code.
+     - ``corners``
+   * - R8
+     - Point r was labelled on the sum centred on row r-1, so every point was one row late.
+     - serious
+     - Point r is x[r-1] + 2 x[r] + x[r+1], with copies of rows 0 and 1023 at the frame's edges.
+     - ``corners`` (line step at row 500)
+   * - R9
+     - The derivative waited for the next beat, so a frame followed by idle input never completed.
+     - serious
+     - The filter completes a window's last beat with edge copies, and point 1023 is formed whether or not input
+       follows.
+     - ``commits`` (last frame followed by idle input)
+   * - R10
+     - Power via stacks meet the reserved M6 tracks, because the rails and the reserved-track period do not share
+       a pitch.
+     - serious
+     - Stacks on rails under a reserved track jog to a free track, and each memory is placed so that its supply
+       stripes clear the reserved tracks.
+     - flow: reserved-track figure on the routed layout (not yet run)
+   * - R11
+     - ``scan_out`` was left an unconstrained endpoint in functional mode.
+     - serious
+     - Scan ports are constrained in both modes at 30% of the period against the mean clock arrival.
+     - CI: ``signoff run --early`` on the placed layout, both modes
+   * - S1
+     - The reload after a pixel reset had no commit behind it, so the pixel clock could sample a ring register
+       in the same instant as a ring write changed it, and keep a mixed value until the next commit.
+     - serious
+     - The reload is requested through the same handshake as a commit. Ring writes are refused from the request
+       until the acknowledge, and frames are dropped until the load is done.
+     - ``reset_pixel_odd`` (ring write in the first cycle after the reset)
+   * - S2
+     - Abandoning a profile set ``m_axis_tlast`` on a beat that was already offered, so the payload changed while
+       ``m_axis_tvalid`` was high.
+     - serious
+     - The offered beat is left unchanged. The next row's beat is kept prefetched and, after the handshake, is
+       sent as the final beat with ``m_axis_tlast`` set.
+     - ``backpressure``, with the bench's payload-stability assertion
+   * - S3
+     - A short window-row at the start of a frame let window 1 overwrite line-buffer words that the flush of the
+       previous frame's point 1023 had not read, so a good profile left with a wrong row 1023.
+     - serious
+     - A short window-row aborts the frame at the tag change, and none of its later beats reach the line buffers
+       or filters.
+     - ``malformed`` (short window-row at row 0 straight after a complete frame)
+   * - S4
+     - A pixel reset shorter than a ring clock period could fall between two ring clock edges, so the ring never
+       saw it and the handshakes did not realign.
+     - serious
+     - The pixel domain's reload request is a level that stays high until the load completes, so the ring sees
+       it whatever the reset's length.
+     - ``reset_pixel_even`` (reset of a few pixel clock cycles)

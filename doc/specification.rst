@@ -1,0 +1,545 @@
+Height engine specification
+===========================
+
+The height engine turns the pixel stream of one camera into one height profile
+per frame. Every readout row carries two windows of 256 pixels, one for each
+laser wavelength. Each window-row is smoothed across rows, differentiated along
+the row and searched for peaks. The strongest K peaks of each window-row are
+kept as candidates, a dynamic program chooses one candidate per row for each
+wavelength, and after the last row a backtrack recovers the chosen path. The
+profile leaves as 1,024 AXI4-Stream beats, row 1023 first.
+
+The block is one flat level, ``height_engine``, in ASAP7 at 800 MHz. K is 4
+(``K`` in ``height_engine_pkg``), and the RTL is correct for K = 3, 4 and 5
+with one slot memory per candidate. Ports, registers and the ring packet are
+specified in the interface reference. The bit-exact
+reference model is model/height_model.py.
+
+Throughput and latency
+----------------------
+
+The input carries eight pixels per cycle and never stalls, so a frame of
+1,024 rows of two window-rows of 32 beats takes 65,536 cycles at full rate, or
+12,207 profiles per second. Every unit keeps that rate with any number of idle
+cycles in the stream.
+
+The last output beat of a frame must leave at most 3,300 cycles after the
+frame's last pixel. The budget below holds for back-to-back frames with
+``m_axis_tready`` high.
+
+.. list-table:: Latency after the last pixel of a frame
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - point 1023 from the line buffers after the last row
+     - 64
+   * - derivative filter and peak unit, end of window-row to final list
+     - about 25
+   * - last dynamic-program step and slot write
+     - about 10
+   * - backtrack, 2,048 slot reads with write stalls
+     - 2,120 to 2,430
+   * - history read, fusion and output register behind the backtrack
+     - 25 to 60
+   * - total
+     - 2,250 to 2,600
+
+The backtrack reads one address per cycle and loses one cycle to every slot
+write of the next frame, which is one write per memory per window-row, so at
+most 64 cycles over 2,048 reads. The upper figure adds history-port waits at
+K = 5, and the last row adds the output's lag behind the backtrack (see Height
+history). The margin against 3,300 is at least 700 cycles, and it is the reason
+why only one backtrack pass is made and no profile is buffered.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - pixel clock
+     - ``clk``
+     - 1.25 ns
+     - every unit but the register ring
+   * - ring clock
+     - ``ring_clk``
+     - 20 ns
+     - register ring, asynchronous to ``clk``
+
+In the ``func`` mode both clocks run at their own periods with ``scan_en`` low.
+In the ``shift`` mode both run at 10 ns with ``scan_en`` high. ``scan_en``
+drives the test enable of every clock gate, so the gated registers shift.
+
+Each domain has its own active-low reset, ``rst_n`` and ``ring_rst_n``. Each is
+passed through ``reset_sync`` in its own domain (two flip-flops for both
+assertion and release) and used as a synchronous reset, because the ASAP7 scan
+flip-flops have no asynchronous reset. A reset therefore takes effect two
+cycles after the port falls and ends two cycles after it rises. Pipeline
+registers that carry only data are not reset, and their valid bits are.
+
+Clock gates (``clock_gate``) sit on register groups that idle for long
+stretches: the backtrack and output, the path-cost unit, the line-buffer side
+of the smoother and the ring registers. Every crossing bit goes through its
+own ``sync_cell``.
+
+Floorplan
+---------
+
+The outline is a rectangle of height 1.2 times its width at 53% utilization,
+counted as cell and macro area over core area. The seven macros and the
+estimated cell area give the size.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - size
+     - area (um2)
+   * - ``fakeram7_2048x39``, five
+     - 20.33 x 166.6 um
+     - 16,935
+   * - ``fakeregfile_64x64``, two
+     - 8.36 x 28.0 um
+     - 468
+   * - standard cells, estimate at K = 4
+     -
+     - 6,000
+   * - core at 53%
+     -
+     - 44,150
+   * - core chosen, 190 x 230 um
+     -
+     - 43,700 (53.5%)
+
+With W x 1.2 W = 44,150 um2, W is 192 um, and 190 by 230 um keeps the ratio
+within 1%.
+
+The five 2048x39 memories stand in one row along the south edge, unrotated,
+west to east slot 0 to slot 3 and then the height history. Their pins face
+west and their clock, address and control pins lie at the top, next to the
+logic. Each macro has a 2 um halo and a channel of about 5 um at its pin edge
+for hold buffers and the read-data registers, so the row spans about 130 um
+from the east edge. The logic lies in an L around the row:
+
+* the west column (about 60 by 170 um) holds the pixel input, both line
+  buffers, the smoother and the derivative filter, next to the pixel pins on
+  the upper west edge
+* the strip above the row (190 by about 58 um) holds the peak unit in the
+  west, then the path-cost unit, the backtrack and the history control above
+  the memories, and the output at the east end beside the output pins
+* the register ring sits at the north edge next to its ports and the clock
+  pin, which is at the middle of the north edge
+
+Signals route on M1 to M7 and power on M8 and M9. Clock trunks use M5 to M7
+only, and every fourth track of M6 and M7 is left empty.
+
+Memory read path
+~~~~~~~~~~~~~~~~
+
+The 2048x39 macro gives read data 218 ps after the clock at the slow corner,
+and wants 50 ps of setup on its inputs. With 10% for the wire to a register
+in the pin channel and 40 ps of uncertainty, about 0.95 ns of the 1.25 ns
+cycle is left, which is not enough for the path-cost adders. Read data is
+therefore registered in the cycle in which it is valid, with at most one
+multiplexer in front of the register, and used from that register. The kit
+model drives unknown data on ``rd_out`` in every other cycle, so no unit uses
+read data outside that cycle.
+
+Pixel input and frame rules
+---------------------------
+
+A window-row is 32 valid beats with equal ``pix_frame``, ``pix_row`` and
+``pix_window``. A frame is rows 0 to 1023, window 0 then window 1 of each row.
+Pixel 0, the leftmost, is ``pix_data[7:0]``. Beat b of window w is word
+32 w + b of a line buffer.
+
+The checker in ``pixel_input`` is IDLE or in a frame with tags (F, r, w) and n
+beats accepted of the current window-row. On each valid beat:
+
+1. In a frame, a beat with the same tags and n < 32 is accepted.
+2. In a frame with n = 32, a beat tagged with the successor is accepted as
+   beat 0 of the next window-row. The successor of (F, r, 0) is (F, r, 1),
+   and of (F, r, 1) is (F, r + 1, 0) for r < 1023.
+3. A beat of row 0, window 0 whose tags differ from those of the previous
+   valid beat, or the first valid beat after the pixel reset, is a frame
+   start. A frame that is running is aborted first. The new frame starts only
+   when the configuration reload after a pixel reset has completed, and
+   otherwise the beat is dropped and the checker stays IDLE.
+4. Any other beat in a frame aborts it and is dropped: a window-row that ends
+   before 32 beats, a 33rd beat, a skipped or repeated row, a window out of
+   order, or a frame tag that changes other than at row 0, window 0.
+5. In IDLE, every beat that is not a frame start is dropped without error.
+6. Beat 32 of row 1023, window 1 completes the frame and starts the flush of
+   point 1023.
+
+An aborted frame writes no further beats to the line buffers or filters,
+forms no point 1023 and gives no profile. Each abort increments ERRORS (8
+bits, saturating). The frame tag only labels the output and is not checked
+across frames, so tags 4 then 6 are two normal frames. The frame parity, which
+selects the slot addressing and the history half, counts complete frames since
+the pixel reset, starting at 0, and never depends on the tag.
+
+A short window-row aborts the frame at once, so none of the frame's later
+beats reach the line buffers or the filters. The previous profile's point
+1023, which may still be flushing from the line buffers, is not disturbed.
+
+Row smoother
+------------
+
+Point r of window w at pixel x is
+
+.. math::
+
+   s = x[r-1] + 2 x[r] + x[r+1]
+
+(10 bits, unsigned) with x[-1] = x[0] and x[1024] = x[1023], so that no row of
+another frame enters a profile. Point r is formed while row r + 1 arrives
+(r = 0 to 1022). Point 1023 is formed in the 64 cycles after the frame's last
+beat by reading words 0 to 63 from the line buffers, one per cycle, whether or
+not input follows.
+
+Row r is kept in line buffer r mod 2. While row r + 1 arrives, word a is read
+from both buffers and row r + 1's word a is written into buffer (r + 1) mod 2
+at least one cycle after that read, so a read and a write never meet on one
+word in one cycle. Each buffer is a ``fakeregfile_64x64`` behind
+``sram_64x64_2p``.
+
+Derivative filter
+-----------------
+
+For each window-row the filter takes the 256 smoothed samples s[0..255] and
+gives
+
+.. math::
+
+   d[n] = \sum_{k=-4}^{4} c_k \, s[\mathrm{clamp}(n+k, 0, 255)]
+
+with c(-4..4) = 86, -142, -193, -126, 0, 126, 193, 142, -86. These are the
+integer coefficients of the nine-point, degree-four first-derivative filter
+over 1188, and the divisor is left as a scale: a ramp of slope 1 per sample
+gives d = 1188. d is 21-bit signed, with abs(d) at most 557,940, and a rising
+edge gives positive d. Eight phases work in parallel. Beat b is given out when
+beat b + 1 of the same window-row has arrived, and beat 31 in the cycle after
+beat 31 arrived, with edge copies, never waiting for more input.
+
+Peak unit
+---------
+
+The peak method is the single-threshold zero-crossing algorithm of the
+reference thesis on approximate computing for laser line extraction (section
+3.3, Zero-crossing algorithm) in exact arithmetic. PT and NT are the frame's
+20-bit unsigned thresholds of the window's wavelength.
+
+Group state ``open`` is 0 at sample 0. For n = 0 to 255:
+
+* If not open and d[n] > PT, the group opens with start s = n, strength d[n],
+  crossing sum 0 and count 0.
+* Else, if open:
+
+  * if d[n-1] >= 0 and d[n] < 0, a crossing lies at
+    64 (n - 1) + floor(64 A / (A - B)) with A = d[n-1] and B = d[n], and is
+    added to the sum, and the count is incremented
+  * strength = max(strength, d[n])
+  * if d[n] < -NT, the group closes at c = n with width c - s + 1
+
+A sample that opens a group cannot close it, so every closed group has at
+least one crossing. A group still open after sample 255 is discarded. The
+position of a group is floor(sum / count), 14 bits in units of 1/64 pixel,
+with 0 at the left edge of pixel 0. For example A = 3 and B = -1 give a
+crossing 48/64 pixel after sample n - 1.
+
+Groups are ranked by strength, larger first, and on equal strength the group
+that closed first ranks higher. Candidate j of the window-row is the j-th
+ranked group, or empty if there are fewer than j + 1 groups. When the
+window's bit in CONTROL is 0 every candidate is empty.
+
+Each cycle's closed groups (at most four per beat) are sorted in pipeline
+stages and merged with the running list in one cycle. The list keeps each
+group's crossing sum and count, and the K positions are divided once at the
+end of the window-row by a single divider. The crossing offsets use four
+pipelined restoring dividers, one for each pair of phases (2p, 2p + 1). Two
+adjacent samples can never both hold a crossing, because a crossing at n needs
+d[n] < 0 and one at n + 1 needs d[n] >= 0, so one divider for each pair gives
+the same results as one for each phase at about half the area. The candidate bundle to the
+path-cost unit is present (1 bit), position (14), strength (20, exact) and
+width (9, 2 to 256).
+
+Path-cost unit
+--------------
+
+Costs are unsigned and saturate at 65535 (sat16). For each wavelength w,
+point r and candidate j, with position p, strength s and present bit v:
+
+* own(j) = v(j) ? W_STRENGTH x ((2^20 - 1 - s(j)) >> 12) : W_GAP x 256
+* temp(j) = (temporal_on and v(j) and hv) ?
+  W_TEMPORAL x min(abs(p(j) - hp) >> 4, 255) : 0
+* spat(i, j) = (v(i) of row r-1 and v(j)) ?
+  W_SPATIAL x min(abs(p(j) - p(i)) >> 4, 255) : 0
+
+(hp, hv) is the history entry of row r and wavelength w of the complete frame
+two complete frames before, read from the half with the current frame's
+parity, and hv is its confidence > 0. temporal_on is set when at least two
+complete frames have finished since the pixel reset before this frame
+started.
+
+* Row 0: total(j) = sat16(own(j) + temp(j)) and bp(j) = 0.
+* Row r > 0: m(j) = min over i of sat16(C(i) + spat(i, j)), bp(j) is the
+  lowest i that reaches m(j), and total(j) = sat16(m(j) + own(j) + temp(j)).
+  Each partial sum saturates, and sat16(sat16(m + own) + temp) equals sat16
+  of the full sum.
+* Renormalization: C(j) = total(j) - min over j of total(j), so C never
+  overflows.
+* After row 1023 the final pointer is the lowest j with C(j) = 0.
+
+The unit has 32 cycles per window-row. It evaluates one candidate per cycle
+with the K predecessors in parallel and keeps the exact strengths of the
+current rows in its own registers. Weights are the frame's 8-bit registers.
+
+Slot memories
+-------------
+
+Slot memory k holds candidate k of both wavelengths.
+
+.. list-table:: Slot word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 13:0
+     - position
+     - 0 if empty
+   * - 25:14
+     - strength code
+     - min(strength >> 6, 4095), 0 if empty
+   * - 33:26
+     - width
+     - min(width, 255), 0 if empty
+   * - 34
+     - present
+     -
+   * - 37:35
+     - backpointer
+     - bp, zero-extended
+   * - 38
+     - 0
+     -
+
+Entry (r, w) is at address 2r + w for parity 0 and 2047 - (2r + w) for
+parity 1. A write has priority over a backtrack read, which then waits one
+cycle. An assertion in ``candidate_store`` fires when a write hits an entry
+that the running backtrack has not read yet.
+
+The mirrored addressing gives this margin for back-to-back frames. The
+backtrack of frame N starts about 100 cycles after its last pixel and reads
+(r, w) about 100 + 2 (1023 - r) + w cycles after it. Frame N+1 writes
+(1023 - r, 1 - w), the entry with the same address, when point 1023 - r is
+final, about 131 + 64 (1023 - r) cycles after the same moment. The first
+conflict, (1023, 1) against (0, 0), has about 31 cycles of margin, and the
+margin grows by 62 cycles per row, so write stalls of the backtrack (at most 64)
+never use it up. A later or aborted next frame only adds margin, because an
+aborted frame does not change the parity.
+
+Backtrack
+---------
+
+After row 1023 of a complete frame is written, each wavelength's pointer
+starts at its final pointer. For r = 1023 down to 0, all K slot memories are
+read at (r, 0) and then at (r, 1), the chosen word is slot ptr(w), and
+ptr(w) takes the chosen backpointer. The height entry is
+
+* position = present ? slot position : 0
+* confidence = present ? max(1, code >> 7) : 0 (5 bits)
+
+The pointer loop spans two cycles for each wavelength because the two
+wavelengths alternate. Read data is registered, selected by the pointer in a
+K:1 multiplexer of the 3-bit backpointers, and written back to the pointer
+register in the next cycle, which is about 0.3 ns of logic after the read-data
+register.
+
+Height history
+--------------
+
+The history memory holds the chosen heights of the last two complete frames,
+one half each, at address 1024 x parity + r.
+
+.. list-table:: History word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - position, wavelength 0
+   * - 18:14
+     - confidence, wavelength 0
+   * - 32:19
+     - position, wavelength 1
+   * - 37:33
+     - confidence, wavelength 1
+   * - 38
+     - 0
+
+The single port serves three requesters in this priority: the path-cost read
+of the temporal entry, the backtrack write, the output read. The path-cost
+unit reads one word per row of the running frame, one access every 64 cycles.
+During a backtrack the writes take one cycle in two and the output reads take
+nearly all the rest, so the port is about fully used. The output then trails
+the backtrack by at most about 32 rows, which it makes up at one row per cycle
+when the backtrack ends. Backpressure on ``m_axis_tready`` never stalls the
+backtrack.
+
+Output
+------
+
+Each row gives one beat, rows 1023 down to 0, from the frame's own
+configuration.
+
+* h(w) = conf(w) > 0 ? pos(w) - REF(w) : 0, 16-bit two's complement
+* with both confidences > 0: fused = floor((h0 + h1) / 2) when
+  abs(h0 - h1) <= 16 x FUSE_TOL, else h1 when conf1 > conf0, else h0
+* with one confidence > 0, fused is that height, and with none it is 0
+
+``m_axis_tuser`` is {row, frame tag} and ``m_axis_tlast`` is 1 on row 0. A beat
+once offered keeps every bit of ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` until it is accepted. The output keeps the next row's beat
+prefetched.
+
+When the backtrack of a frame starts while the output is still sending the
+profile held in the same history half, that profile is abandoned. The offered
+beat stays unchanged, and after it is accepted the prefetched beat is sent
+with ``m_axis_tlast`` = 1 and the profile ends. ABANDONED counts it (8 bits,
+saturating). A ``m_axis_tlast`` on a row other than 0 marks such a short
+profile, for example on row 1022 when the first beat had not been accepted.
+
+Configuration
+-------------
+
+The ring registers hold the window enables, reference positions, thresholds,
+weights and fusion tolerance. A write to COMMIT requests a load, and the pixel
+domain loads its shadow copy from the ring registers at the first beat of the
+next accepted frame, which uses the new copy. The copy travels with the frame:
+the peak unit takes it at the frame's point 0, the path-cost unit with point
+0's candidates, and the backtrack and output at backtrack start from the
+path-cost copy. Every profile is thus computed with one configuration, even
+though the tail of frame N is still in the pipeline while frame N+1 starts.
+
+The load is a four-phase handshake on level signals, each bit through
+``sync_cell``:
+
+* ring to pixel: ``load_request``, and ``ring_resetting`` (the ring's
+  synchronized reset stretched to at least four ring cycles after release,
+  with ``load_request`` low throughout)
+* pixel to ring: ``load_acknowledge``, and ``reload_wanted``, set by the pixel
+  reset and cleared by a completed load
+
+The ring is busy while ``load_request`` or the synchronized acknowledge is
+high. COMMIT sets ``load_request`` when the ring is not busy and
+``reload_wanted`` is low. When the ring is not busy and ``reload_wanted`` is
+high, it sets ``load_request`` by itself. ``load_request`` falls when the
+acknowledge arrives. Ring registers never change while busy, so writes are
+refused then, and COMMIT is also refused while the pixel domain awaits its
+reload.
+
+The pixel domain loads when the synchronized request is high, its acknowledge
+is low and the ring is not resetting, at once if ``reload_wanted`` is set and
+otherwise at a frame start. It then raises the acknowledge and clears
+``reload_wanted``. The acknowledge falls when the synchronized request is low,
+and on a pixel reset. Frames are accepted only with ``reload_wanted`` low. The
+shadow copy resets to the register reset values.
+
+The status counters (FRAMES, ERRORS, ABANDONED) cross the other way. The ring
+raises ``status_request`` repeatedly, the pixel domain copies its counters
+into a held register (not reset) when it sees the request with its own
+acknowledge low and then raises ``status_acknowledge``, and the ring copies
+the held register when the acknowledge arrives and lowers the request. The
+same level rules and reset realignment apply.
+
+Rules settled for resets and errors
+-----------------------------------
+
+* After a pixel reset the reload is a synchronized handshake. Ring writes are
+  refused from the moment the request is raised until the acknowledge has
+  returned and fallen.
+* The reload request of the pixel domain is a level held until the load has
+  completed, so a pixel reset of a few cycles cannot be missed by the slower
+  ring clock.
+* Abandoning a profile never changes a beat that is offered. The prefetched
+  next beat carries ``m_axis_tlast``.
+* A short window-row aborts the frame at once, and none of its later beats
+  reach the line buffers or filters, so the previous profile's point 1023
+  stays correct.
+* A pixel reset kills the temporal history and the parity: the next two
+  complete frames have the temporal cost off, and the first uses parity 0. A
+  profile cut by the reset has no ``m_axis_tlast``.
+* A ring reset returns the ring registers to their reset values and leaves
+  the configuration in use unchanged until the next commit. A commit that was
+  pending when the ring reset came is lost, and after the reset the ring waits
+  for the acknowledge to fall before it raises a new request.
+
+Departures from the plan
+------------------------
+
+* Any window-row of other than 32 beats aborts the frame. The plan discarded
+  the candidates of the errored window-row and the two after it and went on;
+  aborting is stronger and needs no discard window in the peak unit.
+* The frame tag is not checked across frames. A skipped tag is a normal
+  frame, and the parity counts complete frames only.
+* The configuration and status crossings are four-phase level handshakes
+  instead of toggles, so that a reset of either domain realigns them without a
+  transfer.
+
+Verification
+------------
+
+model/height_model.py is the bit-exact reference of every rule above at frame
+level. model/gen_cases.py writes the testbench cases in tests/cases: the
+window-row patterns, the frames of each run, the script that drives the ports
+and the expected beats. It interprets each script at frame level (which frames
+complete, which configuration each uses, which profile is cut by a pixel reset
+or abandoned) and refuses a script whose outcome would depend on cycle timing
+inside its margins. tests/test_model.py checks the arithmetic against values
+worked by hand.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - frames fed
+     - covers
+   * - workload
+     - 5
+     - back-to-back frames, two lines, false peaks, noise, random ready on the
+       last two profiles
+   * - reset_pixel_odd
+     - 4.01
+     - pixel reset in mid-frame and mid-output after one commit, beat and ring
+       write in the first cycle after it, temporal cost off for two frames
+   * - reset_pixel_even
+     - 4
+     - reset of three cycles during a profile's output after two commits
+   * - reset_ring
+     - 4
+     - ring reset inside a write packet while frames run, after one and two
+       commits
+   * - malformed
+     - 4.3
+     - short and long window-rows, a short frame, a skipped tag
+   * - backpressure
+     - 3
+     - ready low for two frames, abandoned profile ending on row 1022
+   * - commits
+     - 4
+     - commits between back-to-back frames, a frame with idle gaps, idle after
+       the last frame
+   * - corners
+     - 2
+     - saturated edges, wide plateaus, empty rows, a step at row 500,
+       equal-strength peaks, a disabled window
+   * - ring
+     - 0
+     - forwarding, replies, dropped packets, ID and STATUS, refused writes

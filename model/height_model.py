@@ -1,16 +1,28 @@
 """Bit-exact frame-level reference model of the height engine.
 
-The arithmetic follows the block specification (doc/specification.rst): row
+The arithmetic follows the block specification : row
 smoother, derivative filter, peak unit, path cost, slot words, backtrack,
 height history and output beats.  Engine keeps the state that links frames
 (complete-frame parity, history halves, temporal enable) between pixel resets.
 """
 
+import re
 from dataclasses import dataclass, field, replace
+from pathlib import Path
 
 import numpy as np
 
-CANDIDATES = 4
+
+def package_candidates():
+    # K is set once, in the RTL package, so the model reads it from there
+    package = Path(__file__).resolve().parent.parent / "rtl" / "height_engine_pkg.sv"
+    found = re.search(r"localparam\s+int\s+K\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise RuntimeError(f"no K in {package}")
+    return int(found[1])
+
+
+CANDIDATES = package_candidates()
 ROWS = 1024
 WINDOW_PIXELS = 256
 BEATS_PER_WINDOW_ROW = 32

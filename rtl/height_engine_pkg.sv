@@ -1,7 +1,7 @@
 package height_engine_pkg;
 
   // candidates per window
-  localparam int K = 4;
+  localparam int K = 5;
   localparam int POINTER_WIDTH = 3;
 
   localparam int PIXEL_WIDTH = 8;
@@ -18,7 +18,7 @@ package height_engine_pkg;
 
   typedef struct packed {
     logic [1:0]                         window_enable;
-    logic [1:0][POSITION_WIDTH-1:0]     reference;
+    logic [1:0][POSITION_WIDTH-1:0]     reference_position;
     logic [1:0][STRENGTH_WIDTH-1:0]     positive_threshold;
     logic [1:0][STRENGTH_WIDTH-1:0]     negative_threshold;
     logic [7:0]                         weight_strength;
@@ -30,7 +30,7 @@ package height_engine_pkg;
 
   localparam frame_config_t CONFIG_RESET = '{
     window_enable:      2'b11,
-    reference:          {14'h2000, 14'h2000},
+    reference_position:          {14'h2000, 14'h2000},
     positive_threshold: {20'h04000, 20'h04000},
     negative_threshold: {20'h04000, 20'h04000},
     weight_strength:    8'd16,

@@ -129,7 +129,7 @@ module output_stream
   always_ff @(posedge gated_clk) begin
     if (profile_start) begin
       job_frame_tag[backtrack_parity] <= profile_frame_tag;
-      job_reference[backtrack_parity] <= profile_config.reference;
+      job_reference[backtrack_parity] <= profile_config.reference_position;
       job_tolerance[backtrack_parity] <= profile_config.fuse_tolerance;
     end
   end

@@ -131,8 +131,8 @@ module register_ring
   always_ff @(posedge bank_clk) begin
     if (bank_reset) begin
       control <= CONFIG_RESET.window_enable;
-      reference0 <= CONFIG_RESET.reference[0];
-      reference1 <= CONFIG_RESET.reference[1];
+      reference0 <= CONFIG_RESET.reference_position[0];
+      reference1 <= CONFIG_RESET.reference_position[1];
       positive0 <= CONFIG_RESET.positive_threshold[0];
       negative0 <= CONFIG_RESET.negative_threshold[0];
       positive1 <= CONFIG_RESET.positive_threshold[1];
@@ -172,8 +172,8 @@ module register_ring
   end
 
   assign ring_config.window_enable = control;
-  assign ring_config.reference[0] = reference0;
-  assign ring_config.reference[1] = reference1;
+  assign ring_config.reference_position[0] = reference0;
+  assign ring_config.reference_position[1] = reference1;
   assign ring_config.positive_threshold[0] = positive0;
   assign ring_config.positive_threshold[1] = positive1;
   assign ring_config.negative_threshold[0] = negative0;

@@ -149,6 +149,9 @@ module row_smoother
   end
 
   // a flush word and a row read never share the read port
-  assert property (@(posedge clk) disable iff (reset) !(flush_active && read_beat));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(flush_active && read_beat));
+
+  // the macro leaves a read of the word being written undefined
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (read_enable && write_valid) |-> (read_address != write_address));
 
 endmodule

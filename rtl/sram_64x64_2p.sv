@@ -20,7 +20,4 @@ module sram_64x64_2p (
     .wmask_in  ({64{1'b1}})
   );
 
-  // the macro leaves a read of the word being written undefined
-  assert property (@(posedge clk) (read_enable && write_enable) |-> (read_address != write_address));
-
 endmodule

@@ -1,0 +1,15 @@
+SYNTH = gatesyn
+PNR = laypnr -no_init -no_splash -exit
+SIM = poppy sim
+EQUIV = eqcheck
+
+TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
+
+# synthesis into a folder: netlist, stages for the equivalence check, reports
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(THREADS)
+
+# one layout stage: script, log
+pnr_run = $(PNR) -threads $(THREADS) -log $(2) $(1)
+
+# equivalence of a layout (DEF or netlist) with the RTL: layout, synthesis folder, work folder
+equiv_run = tools/equiv.sh $(1) $(2) $(3) $(THREADS)

@@ -1,0 +1,79 @@
+THREADS ?= 4
+BUILD ?= build
+DESIGN = height_engine
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+RTL = $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+STAGES = floorplan pdn scan_swap global_place_first scan_stitch place place_timing
+
+# stage checkpoints, named as flow/settings.tcl writes them
+stage_file = $(BUILD)/$(1)/$(DESIGN).$(2)
+PLACED_DEF = $(call stage_file,place,def)
+
+export BUILD_DIR = $(BUILD)
+export NETLIST = $(BUILD)/synth/$(DESIGN).v
+export FUNC_SDC = constraints/func.sdc
+export NUM_CORES = $(THREADS)
+
+.PHONY: synth floorplan pdn scan place equiv early check ci clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(call stage_file,floorplan,odb)
+pdn: $(call stage_file,pdn,odb)
+scan: $(call stage_file,scan_stitch,odb)
+place: $(call stage_file,place_timing,odb)
+
+# A stage runs again when the content of its inputs or its command changes, not their dates. Each stamp
+# holds a hash of both and is rewritten only when that hash changes.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))' '$(TOOL_VERSIONS)'; cat $(filter-out FORCE,$(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth/inputs.sha256: $(RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
+	$(call update_stamp,$^,$(call synth_run,$(BUILD)/synth))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	$(call synth_run,$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040\|SLVT share" $(BUILD)/synth/synth.log
+
+# layout stages, each on the checkpoint of the one before: stage, input, output
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: $(2) flow/$(1).tcl flow/settings.tcl $(CONSTRAINTS) FORCE
+	$$(call update_stamp,$$^,$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log))
+
+$(3): $(BUILD)/$(1)/inputs.sha256
+	$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(call stage_file,floorplan,odb)))
+$(eval $(call layout_stage,pdn,$(call stage_file,floorplan,odb),$(call stage_file,pdn,odb)))
+$(eval $(call layout_stage,scan_swap,$(call stage_file,pdn,odb),$(call stage_file,scan_swap,odb)))
+$(eval $(call layout_stage,global_place_first,$(call stage_file,scan_swap,odb),$(call stage_file,global_place_first,odb)))
+$(eval $(call layout_stage,scan_stitch,$(call stage_file,global_place_first,odb),$(call stage_file,scan_stitch,odb)))
+$(eval $(call layout_stage,place,$(call stage_file,scan_stitch,odb),$(call stage_file,place,odb)))
+$(eval $(call layout_stage,place_timing,$(call stage_file,place,odb),$(call stage_file,place_timing,odb)))
+
+$(PLACED_DEF): $(call stage_file,place,odb)
+
+# checks
+equiv: place
+	$(call equiv_run,$(PLACED_DEF),$(BUILD)/synth,$(BUILD)/equiv)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/check -j $(THREADS)
+
+ci: check place equiv early
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv signoff/early signoff/check)

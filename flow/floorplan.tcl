@@ -1,0 +1,167 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $thread_count
+
+read_libraries
+read_verilog $netlist
+link_design $top_module
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# core size from cell and macro area
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $site_name]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_width [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+puts "floorplan: cell and macro area [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um,\
+  utilization [format %.2f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]%"
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# tracks
+source $platform_dir/openRoad/make_tracks.tcl
+
+# every fourth M6 and M7 track is taken out of the grid and left to the chip
+foreach layer_name $reserved_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set kept [expr {$vertical ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}]
+  set preferred [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}]
+  lassign $preferred origin count step
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  if {$vertical} {
+    $grid addGridPatternY {*}$kept
+  } else {
+    $grid addGridPatternX {*}$kept
+  }
+  for {set phase 1} {$phase < $reserved_track_period} {incr phase} {
+    set pattern [list [expr {$origin + $phase * $step}] [expr {$count / $reserved_track_period}] \
+      [expr {$step * $reserved_track_period}]]
+    if {$vertical} {
+      $grid addGridPatternX {*}$pattern
+    } else {
+      $grid addGridPatternY {*}$pattern
+    }
+  }
+}
+
+# macros
+proc macro_index {inst} {
+  if {[regexp {\[(\d+)\]} [$inst getName] -> index] || [regexp {(\d+)\D*$} [$inst getName] -> index]} {
+    return $index
+  }
+  return 0
+}
+proc by_index {a b} {
+  return [expr {[macro_index $a] - [macro_index $b]}]
+}
+set slots {}
+set history {}
+set line_buffers {}
+foreach inst $macros {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "fakeregfile_64x64"} {
+    lappend line_buffers $inst
+  } elseif {[string match -nocase *history* [$inst getName]]} {
+    lappend history $inst
+  } else {
+    lappend slots $inst
+  }
+}
+set slots [lsort -command by_index $slots]
+set line_buffers [lsort -command by_index $line_buffers]
+if {[llength $history] != 1 || [llength $line_buffers] != 2 || [llength $slots] < 3} {
+  error "floorplan: expected slot memories, one history memory and two line buffers, found\
+    [llength $slots], [llength $history] and [llength $line_buffers]"
+}
+
+proc snap {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# memory row along the south edge, history at the east end, pins facing west
+set x $core_ux
+foreach inst [lreverse [concat $slots $history]] {
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set x [snap [expr {$x - $width}] $core_lx $site_width]
+  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation R0 -exact
+  puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $core_ly] R0"
+  set x [expr {$x - $macro_gap}]
+  set memory_top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+}
+set west_column [expr {$x + $macro_gap - $core_lx}]
+
+# line buffers in the west column, beside the upper half where the pixel pins are
+set x [snap [expr {$core_lx + $line_buffer_inset}] $core_lx $site_width]
+set y [snap [expr {$core_ly + 0.5 * $core_height}] $core_ly $row_height]
+set stack vertical
+set line_buffer_width [expr {[[[lindex $line_buffers 0] getMaster] getWidth] / double($dbu)}]
+if {$west_column < $line_buffer_inset + $line_buffer_width + 2 * $macro_halo + 14.0} {
+  # too narrow for rows on both sides, so they sit side by side above the memory row
+  set y [snap [expr {$memory_top + 2 * $macro_halo + $row_height}] $core_ly $row_height]
+  set stack horizontal
+}
+foreach inst $line_buffers {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $y] R0"
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  if {$stack eq "vertical"} {
+    set y [snap [expr {$y + $height + 2 * $macro_halo + $row_height}] $core_ly $row_height]
+  } else {
+    set x [snap [expr {$x + $width + $macro_gap}] $core_lx $site_width]
+  }
+}
+puts "floorplan: west column [format %.2f $west_column] um"
+
+# halos
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+set die_width [expr {$core_ux + $core_margin}]
+set die_height [expr {$core_uy + $core_margin}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports pix_*] -region [format "left:%.3f-%.3f" [expr {$core_ly + 0.5 * $core_height}] $core_uy]
+set_io_pin_constraint -pin_names [get_ports m_axis_*] -region [format "right:%.3f-%.3f" [expr {$memory_top + $macro_halo}] $core_uy]
+set_io_pin_constraint -pin_names [get_ports {ring_* rst_n scan_*}] -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 -min_distance 0.192
+
+# padding of cells with many signal pins
+puts "floorplan: padding on [pad_wide_cells] masters"
+
+write_db [stage_file floorplan odb]
+write_def [stage_file floorplan def]

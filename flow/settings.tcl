@@ -1,0 +1,101 @@
+# paths
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/height_engine.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set top_module height_engine
+
+# threads
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz OA_%VT_SS_nldm_211120.lib.gz
+                 SIMPLE_%VT_SS_nldm_211120.lib.gz SEQ_%VT_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}] $group]
+  }
+}
+set macro_masters {fakeram7_2048x39 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# layers
+set signal_layers {M2 M7}
+set power_layers {M8 M9}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set reserved_layers {M6 M7}
+set reserved_track_period 4
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.2
+set core_margin 2.7
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+set macro_gap 10.8
+set line_buffer_inset 16.2
+set padding_min_signal_pins 5
+set padding_sites 1
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 pitch 5.376}
+set strap_m8 {width 1.6 pitch 21.6}
+set strap_m9 {width 1.6 pitch 21.6}
+set macro_strap_m5 {width 0.12 pitch 2.56}
+
+# placement
+set place_density 0.62
+set scan_chain_count 16
+set scan_enable_fanout 32
+
+# timing
+set derate_early 0.95
+set derate_late 1.05
+
+proc read_libraries {} {
+  foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+proc stage_file {stage suffix} {
+  file mkdir $::build_dir/$stage
+  return $::build_dir/$stage/$::top_module.$suffix
+}
+
+proc pad_wide_cells {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isCore]} {
+        continue
+      }
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins >= $::padding_min_signal_pins} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
+  return [llength $masters]
+}

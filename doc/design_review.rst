@@ -116,3 +116,19 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
      - The pixel domain's reload request is a level that stays high until the load completes, so the ring sees
        it whatever the reset's length.
      - ``reset_pixel_even`` (reset of a few pixel clock cycles)
+   * - A1
+     - Changes after the first synthesis were reviewed in the same way. The plan gave one crossing divider to
+       each of the eight phases. Two adjacent samples can never both hold a crossing (a crossing at n needs
+       d[n] < 0, one at n + 1 needs d[n] >= 0), so a divider shared by each pair of phases never meets two
+       requests in one beat.
+     - none
+     - Four dividers, one for each pair of phases, give the same results at about half the area.
+     - every bench run, compared beat by beat with the model
+   * - A2
+     - K rose from 4 to 5 after the first synthesis (33,117 cells at K = 4, 35,164 at K = 5). A sixth 2048x39
+       memory has to fit the south row, and the backtrack loses more cycles to slot writes.
+     - minor
+     - The outline is sized again from 53% utilization (core 203.2 by 243.8 um), which leaves a 27 um west
+       column beside the row, so the line buffers move above the row's west end. The latency was measured
+       again at K = 5.
+     - ``workload`` (latency 2,370 cycles against 3,300); flow run R02

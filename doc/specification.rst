@@ -9,9 +9,10 @@ kept as candidates, a dynamic program chooses one candidate per row for each
 wavelength, and after the last row a backtrack recovers the chosen path. The
 profile leaves as 1,024 AXI4-Stream beats, row 1023 first.
 
-The block is one flat level, ``height_engine``, in ASAP7 at 800 MHz. K is 4
+The block is one flat level, ``height_engine``, in ASAP7 at 800 MHz. K is 5
 (``K`` in ``height_engine_pkg``), and the RTL is correct for K = 3, 4 and 5
-with one slot memory per candidate. Ports, registers and the ring packet are
+with one slot memory per candidate. K was planned at 4 and set to 5 after the
+first synthesis, because 5 comes nearest the planned 50,000 standard cells. Ports, registers and the ring packet are
 specified in the interface reference. The bit-exact
 reference model is model/height_model.py.
 
@@ -91,45 +92,46 @@ Floorplan
 ---------
 
 The outline is a rectangle of height 1.2 times its width at 53% utilization,
-counted as cell and macro area over core area. The seven macros and the
-estimated cell area give the size.
+counted as standard-cell and macro area over core area on the synthesized
+netlist. The eight macros and the synthesized cell area give the size.
 
-.. list-table:: Outline
+.. list-table:: Outline at K = 5
    :header-rows: 1
 
    * - item
      - size
      - area (um2)
-   * - ``fakeram7_2048x39``, five
+   * - ``fakeram7_2048x39``, six
      - 20.33 x 166.6 um
-     - 16,935
+     - 20,322
    * - ``fakeregfile_64x64``, two
      - 8.36 x 28.0 um
      - 468
-   * - standard cells, estimate at K = 4
+   * - standard cells, synthesized
      -
-     - 6,000
+     - 5,466
    * - core at 53%
      -
-     - 44,150
-   * - core chosen, 190 x 230 um
-     -
-     - 43,700 (53.5%)
+     - 49,540
+   * - core, W x 1.2 W
+     - 203.2 x 243.8 um
+     - 49,543
 
-With W x 1.2 W = 44,150 um2, W is 192 um, and 190 by 230 um keeps the ratio
-within 1%.
+With W x 1.2 W = 49,540 um2, W is 203.2 um. The die adds a 2.7 um margin on
+each side for the pins, 208.6 by 249.2 um. At the planned K = 4 the same rule
+gives a core of about 190 by 230 um.
 
-The five 2048x39 memories stand in one row along the south edge, unrotated,
-west to east slot 0 to slot 3 and then the height history. Their pins face
-west and their clock, address and control pins lie at the top, next to the
-logic. Each macro has a 2 um halo and a channel of about 5 um at its pin edge
-for hold buffers and the read-data registers, so the row spans about 130 um
-from the east edge. The logic lies in an L around the row:
+The six 2048x39 memories stand in one row along the south edge, unrotated,
+west to east slot 0 to slot 4 and then the height history, the history flush
+with the east edge of the core. Their pins face west and their clock,
+address and control pins lie at the top, next to the logic. Each macro has a
+2 um halo and a channel of about 10.8 um at its pin edge for hold buffers and
+the read-data registers. The logic lies in an L around the row:
 
-* the west column (about 60 by 170 um) holds the pixel input, both line
-  buffers, the smoother and the derivative filter, next to the pixel pins on
-  the upper west edge
-* the strip above the row (190 by about 58 um) holds the peak unit in the
+* the west column (about 27 um wide) and the strip above the row at its west
+  end hold the pixel input, both line buffers, the smoother and the derivative
+  filter, next to the pixel pins on the upper west edge
+* the strip above the row (203 by about 75 um) holds the peak unit in the
   west, then the path-cost unit, the backtrack and the history control above
   the memories, and the output at the east end beside the output pins
 * the register ring sits at the north edge next to its ports and the clock

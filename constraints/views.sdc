@@ -1,0 +1,20 @@
+# functional constraints without port drivers
+# The timing model would add a driver's delay to every arc of its port, and the clock port's driver to
+# every arc of the block, so set_driving_cell is skipped while the functional constraints are read.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+source [file join [file dirname [info script]] func.sdc]
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+
+# clocks
+# The top applies its own uncertainty to both clocks, so the model carries none.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
+# on-chip variation
+# The top derates the block's arcs like any other cell, so the model is written without derates.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64}]

@@ -9,6 +9,7 @@ cycle timing inside the margins below are refused rather than guessed.
 
 import argparse
 import math
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -27,6 +28,7 @@ RING_PACKET = 200
 RING_SETTLED = 3000
 RELOAD_EARLIEST = 24
 RELOAD_LATEST = 600
+HOLD_CYCLES = 2 * FRAME_CYCLES + 20000
 
 
 class RaceError(Exception):
@@ -164,6 +166,199 @@ def scene_corners(patterns):
     return scene
 
 
+# corner frames for the peak unit, the path cost and the fusion
+
+def clipped(pixels):
+    return np.clip(np.rint(pixels), 0, 255).astype(np.int64)
+
+
+def ramp_edge(height, fall, left=60):
+    pixels = np.zeros(model.WINDOW_PIXELS)
+    pixels[left:left + 4] = height
+    pixels[left + 4:left + 4 + fall] = height * (1 - np.arange(1, fall + 1) / (fall + 1))
+    return pixels
+
+
+def rippled(left, right, period, amplitude, level=200.0):
+    pixels = np.zeros(model.WINDOW_PIXELS)
+    pixels[left:right] = level + amplitude * np.sin(2 * np.pi * np.arange(right - left) / period)
+    for i in range(4):
+        pixels[left - 4 + i] = level * (i + 1) / 5
+        pixels[right + 3 - i] = level * (i + 1) / 5
+    return pixels
+
+
+def strongest_edge(center, middle):
+    # pixels 255, 0, 0, 0, x, 255, 255, 255, 0 give the largest derivative, 1020 * 547
+    pixels = np.zeros(model.WINDOW_PIXELS)
+    pixels[center - 4] = 255
+    pixels[center] = middle
+    pixels[center + 1:center + 4] = 255
+    return pixels
+
+
+# two rows of a pattern smooth to three times its pixels, so the derivative need not be a multiple of four
+THRESHOLD_PATTERNS = (((100.3, 2.2, 149), (247, 16)), ((100.3, 1.8, 196), (169, 16)))
+
+
+def threshold_samples(window):
+    bump, edge = THRESHOLD_PATTERNS[window]
+    highest = int(model.derivative(3 * clipped(gaussian(*bump))).max())
+    lowest = int(model.derivative(3 * clipped(ramp_edge(*edge))).min())
+    return highest, -lowest
+
+
+def scene_thresholds(patterns):
+    scene = np.zeros((model.ROWS, 2), dtype=np.int64)
+    for block in range(model.ROWS // 8):
+        base = 8 * block
+        kind = block % 4
+        variant = block // 4
+
+        # whole-pixel shifts move the boundary sample through every lane of a beat
+        shift = variant % 8
+        if kind == 0:
+            for w in range(2):
+                center, sigma, amplitude = THRESHOLD_PATTERNS[w][0]
+                scene[base + 1:base + 3, w] = patterns.get(
+                    ("bump", w, shift), lambda g, b=(center + shift, sigma, amplitude): gaussian(*b))
+        elif kind == 1:
+            for w in range(2):
+                height, fall = THRESHOLD_PATTERNS[w][1]
+                scene[base + 1:base + 3, w] = patterns.get(
+                    ("edge", w, shift), lambda g, e=(height, fall, 60 + shift): ramp_edge(*e))
+        else:
+            center = 40 + (variant * 37) % 170
+            middle = (variant * 53) % 256
+            scene[base + 1:base + 4, 0] = patterns.get(("strongest", center, middle),
+                                                       lambda g, c=center, v=middle: strongest_edge(c, v))
+            if kind == 2:
+                left = 8 + (variant * 11) % 40
+                right = 150 + (variant * 29) % 90
+                period = (3.5, 4.0, 4.5, 5.0, 5.5, 6.0, 7.0, 8.0)[variant % 8]
+            else:
+                # narrow ripples near the right edge give 40 to 60 crossings and positions above 128 pixels
+                left = 100 + 4 * ((variant * 5) % 25)
+                right = 226 + 3 * (variant % 8)
+                period = (2.5, 2.75, 3.0, 3.25)[variant % 4]
+            amplitude = (6, 10, 14)[variant % 3]
+            scene[base + 1:base + 4, 1] = patterns.get(("ripple", left, right, period, amplitude),
+                                                       lambda g, a=(left, right, period, amplitude): rippled(*a))
+    return scene
+
+
+# line positions whose group closes in the same beat as a stronger neighbour at these offsets
+COMB_BANDS = ((96, (5, 6)), (97, (5,)), (100, (-5,)), (101, (-6, -5)), (102, (-7, -6, -5)), (103, (5, 6, 7)))
+COMB_OTHERS = ((30, 250), (55, 200), (170, 215), (205, 70), (232, 85))
+
+# second line strength and rows for which the switch to it just pays at a spatial weight of 0xA7, with the first line
+# pushed to slot k of the row before the switch by k stronger peaks far away
+LADDER_BANDS = ((194, 31), (182, 40), (186, 37), (182, 43), (186, 40))
+LADDER_DISTRACTORS = (12, 36, 218, 242)
+
+
+def comb(line, offset, shift):
+    pixels = gaussian(line, 0.9, 130) + gaussian(line + offset, 0.9, 230)
+    for center, amplitude in COMB_OTHERS:
+        pixels = pixels + gaussian(center + shift, 0.9, amplitude)
+    return pixels
+
+
+def scene_paths(patterns):
+    scene = np.zeros((model.ROWS, 2), dtype=np.int64)
+    for band, (line, offsets) in enumerate(COMB_BANDS):
+        base = 84 * band
+        scene[base + 4:base + 84, 0] = patterns.get(("comb line", line), lambda g, c=line: gaussian(c, 0.9, 130))
+        for block in range(9):
+            offset = offsets[block % len(offsets)]
+            shift = block % 3
+            top = base + 8 + 8 * block
+            scene[top:top + 3, 0] = patterns.get(("comb", line, offset, shift),
+                                                 lambda g, a=(line, offset, shift): comb(*a))
+
+    base = 0
+    single = patterns.get(("ladder",), lambda g: gaussian(90, 1.5, 150))
+    for slot, (strength, rows) in enumerate(LADDER_BANDS):
+        scene[base + 4:base + 20, 1] = single
+        scene[base + 20:base + 28, 1] = patterns.get(
+            ("ladder", "slot", slot),
+            lambda g, k=slot: gaussian(90, 1.5, 150) + sum(gaussian(c, 1.5, 250) for c in LADDER_DISTRACTORS[:k]))
+        scene[base + 28:base + 28 + rows, 1] = patterns.get(
+            ("ladder", strength), lambda g, a=strength: gaussian(90, 1.5, 150) + gaussian(102, 1.5, a))
+        base += 36 + rows
+
+    # wavelength 1 drifts 3/16 pixel a row against a fixed wavelength 0
+    scene[512:, 0] = patterns.get(("drift", 0), lambda g: gaussian(128, 1.5, 200))
+    for r in range(512, model.ROWS):
+        center = 80 + 0.1875 * (r - 512)
+        scene[r, 1] = patterns.get(("drift", 1, center), lambda g, c=center: gaussian(c, 1.5, 200))
+    return scene
+
+
+def scene_gaps(patterns):
+    scene = np.zeros((model.ROWS, 2), dtype=np.int64)
+    centers = (40, 90, 140, 190, 230, 20)
+    for band in range(16):
+        count = 1 + band % 6
+        base = 64 * band
+        for w in range(2):
+            peaks = tuple(centers[(w + i) % 6] + band for i in range(count if w == 0 else 7 - count))
+            scene[base + 2:base + 62, w] = patterns.get(
+                ("gaps", peaks), lambda g, c=peaks: sum(gaussian(x, 1.5, 120 + 20 * (i % 4)) for i, x in enumerate(c)))
+    return scene
+
+
+def little_endian(address, value, count):
+    return {address + i: (value >> (8 * i)) & 0xFF for i in range(count)}
+
+
+def corner_registers():
+    high0, low0 = threshold_samples(0)
+    high1, low1 = threshold_samples(1)
+    thresholds = {}
+    # window 0 sits exactly on its sample (no group), window 1 one below it (a group)
+    for address, value in ((0x06, high0), (0x09, low0), (0x0C, high1 - 1), (0x0F, low1)):
+        thresholds.update(little_endian(address, value, 3))
+    first = {0x01: 0x03, 0x02: 0xAA, 0x03: 0x2A, 0x04: 0x55, 0x05: 0x15, **thresholds,
+             0x12: 0x5B, 0x13: 0x5B, 0x14: 0x00, 0x15: 0xFF, 0x16: 0xAA}
+    second = {0x01: 0x03, 0x02: 0x55, 0x03: 0x1A, 0x04: 0xAA, 0x05: 0x19,
+              **little_endian(0x06, 0x0A5A5, 3), **little_endian(0x09, 0x0B6DB, 3),
+              **little_endian(0x0C, 0x0C71C, 3), **little_endian(0x0F, 0x0D2D2, 3),
+              0x12: 0x13, 0x13: 0xA7, 0x14: 0x00, 0x15: 0xC3, 0x16: 0x55}
+    third = {0x01: 0x03, 0x02: 0xFF, 0x03: 0x3F, 0x04: 0x00, 0x05: 0x00,
+             **little_endian(0x06, 0x05555, 3), **little_endian(0x09, 0x0AAAA, 3),
+             **little_endian(0x0C, 0x0FFFF, 3), **little_endian(0x0F, 0x0A5A5, 3),
+             0x12: 0xFF, 0x13: 0xFF, 0x14: 0xFF, 0x15: 0x01, 0x16: 0x00}
+    return first, second, third
+
+
+def require_sensitive(frame, config, changed, what):
+    # a stuck bit of a setting must change the profile, or the frame does not test it
+    first = model.process_frame(frame, config, 0).beats
+    second = model.process_frame(frame, changed, 0).beats
+    if first == second:
+        raise RuntimeError(f"corner frame does not depend on {what}")
+
+
+def check_corner_frames(run, first_index, configs):
+    first, second, _ = configs
+    frame = run.frames[first_index]
+    positive = first.positive_threshold
+    negative = first.negative_threshold
+    require_sensitive(frame, first, replace(first, positive_threshold=(positive[0] & ~2, positive[1] & ~2)),
+                      "threshold bit 1 low")
+    require_sensitive(frame, first, replace(first, positive_threshold=(positive[0] | 2, positive[1] | 2)),
+                      "threshold bit 1 high")
+    require_sensitive(frame, first, replace(first, negative_threshold=(negative[0] & ~0x40, negative[1])),
+                      "negative threshold 0 bit 6")
+    frame = run.frames[first_index + 1]
+    require_sensitive(frame, second, replace(second, weight_spatial=second.weight_spatial & ~4),
+                      "spatial weight bit 2")
+    for bit in range(8):
+        require_sensitive(frame, second, replace(second, fuse_tolerance=second.fuse_tolerance ^ (1 << bit)),
+                          f"fuse tolerance bit {bit}")
+
+
 # frame-level interpreter of a run script
 
 class Profile:
@@ -176,6 +371,7 @@ class Profile:
         self.blocked = False
         self.cut = False
         self.abandoned = False
+        self.hold = 0
 
 
 class Run:
@@ -208,6 +404,7 @@ class Run:
         self.fed_cycles = 0
         self.completed_since_reset = []
         self.queued_with_frame = []
+        self.pending_hold = None
 
     def emit(self, line):
         self.lines.append(line)
@@ -344,6 +541,13 @@ class Run:
         self.emit("ring_send 00 00 00")
         self.emit("ring_expect_none 16")
 
+    def ring_reset_burst(self, cycles, length):
+        self.ring_wait(silent=True)
+        if self.busy() or self.time - self.last_load < RING_SETTLED:
+            raise RaceError(f"{self.name}: ring reset during a load handshake")
+        self.emit(f"ring_reset_burst {cycles} {length}")
+        self.registers = dict(model.REGISTER_RESET)
+
     # output
 
     def set_ready(self, percent):
@@ -369,8 +573,8 @@ class Run:
         profile.start = start
         length = len(profile.beats)
         slowest = PROFILE_SLOWEST if percent == 100 else int(2.5 * length * 100 / percent) + PROFILE_SLOWEST
-        profile.finish_earliest = max(profile.available + PROFILE_FASTEST, start + length)
-        profile.finish_latest = start + slowest
+        profile.finish_earliest = max(profile.available + PROFILE_FASTEST, start + length) + profile.hold
+        profile.finish_latest = start + slowest + profile.hold
         self.output_free = profile.finish_latest
 
     def check_output_idle(self, event):
@@ -380,8 +584,15 @@ class Run:
             if profile.start - PROFILE_DELAY < self.time < profile.finish_latest:
                 raise RaceError(f"{self.name}: {event} while a profile is being sent")
 
-    def add_profile(self, beats, frame_end):
+    def ready_hold(self, row, tag, cycles):
+        self.emit(f"ready_hold {row} {tag} {cycles}")
+        self.pending_hold = (tag, cycles)
+
+    def add_profile(self, beats, frame_end, tag):
         profile = Profile(beats, frame_end + PROFILE_DELAY)
+        if self.pending_hold is not None and self.pending_hold[0] == tag:
+            profile.hold = self.pending_hold[1]
+            self.pending_hold = None
         if self.ready == 0:
             profile.blocked = True
         else:
@@ -400,6 +611,11 @@ class Run:
             self.counter_change = backtrack_start
             return
         if target.finish_latest < backtrack_start:
+            return
+        if target.hold:
+            # row 1 waits for row 0 in the queue, so every history read is done before the hold matters
+            if backtrack_start < target.start + PROFILE_SLOWEST or backtrack_start > target.finish_earliest:
+                raise RaceError(f"{self.name}: the hold does not cover the backtrack start")
             return
         raise RaceError(f"{self.name}: abandon decision depends on output timing")
 
@@ -475,7 +691,7 @@ class Run:
                 remaining -= 1
         return done
 
-    def feed(self, frame_index, tag, rows, gaps_seed=None):
+    def feed(self, frame_index, tag, rows, gaps_seed=None, skip=0):
         command = len(self.lines)
         stretch = 4 / 3 if gaps_seed is not None else 1.0
         start_time = self.time
@@ -486,6 +702,8 @@ class Run:
         completed = False
         for r in range(rows):
             for w in range(2):
+                if 2 * r + w < skip:
+                    continue
                 if r == 0 and w == 0:
                     completed = self.window_row((tag, 0, 0), 1, command) or completed
                     # ring commands queued with the frame command land after its first beat
@@ -494,8 +712,11 @@ class Run:
                     completed = self.window_row((tag, 0, 0), 31, command) or completed
                 else:
                     completed = self.window_row((tag, r, w), 32, command) or completed
-        self.time = start_time + int(rows * ROW_CYCLES * stretch)
-        self.fed_cycles += rows * ROW_CYCLES
+        if skip:
+            self.inflight.extend(queued_now)
+            self.queued_with_frame = []
+        self.time = start_time + int((rows * ROW_CYCLES - skip * 32) * stretch)
+        self.fed_cycles += rows * ROW_CYCLES - skip * 32
         self.land_ring()
         self.settle_reload()
         if completed:
@@ -507,15 +728,16 @@ class Run:
         result = self.engine.run_frame(self.frames[frame_index], self.frame_config, tag)
         self.complete = (self.complete + 1) & 0xFF
         self.counter_change = self.time
-        self.add_profile(result.beats, self.time)
+        self.add_profile(result.beats, self.time, tag)
         self.completed_since_reset.append(self.profiles[-1])
         self.check_abandon(self.time, len(self.completed_since_reset) - 1)
 
     # script commands
 
-    def frame(self, frame_index, tag, rows=None):
-        self.emit(f"frame {frame_index} {tag}" + (f" rows {rows}" if rows is not None else ""))
-        self.feed(frame_index, tag, rows or model.ROWS)
+    def frame(self, frame_index, tag, rows=None, skip=0):
+        self.emit(f"frame {frame_index} {tag}" + (f" rows {rows}" if rows is not None else "")
+                  + (f" skip {skip}" if skip else ""))
+        self.feed(frame_index, tag, rows or model.ROWS, skip=skip)
 
     def frame_gaps(self, frame_index, tag, seed):
         self.emit(f"frame_gaps {frame_index} {tag} {seed}")
@@ -621,6 +843,7 @@ def run_workload(patterns):
     run.wait_output()
     run.idle(1000)
     run.ring_read(0x19)
+    run.ring_read(0x1B)
     run.ring_wait()
     run.end()
     return run
@@ -698,6 +921,8 @@ def run_reset_ring(patterns):
     run.ring_read(0x13)
     run.frame(3, 4)
     run.wait_output()
+    run.idle(1000)
+    run.ring_read(0x1B)
     run.ring_wait()
     run.end()
     return run
@@ -717,10 +942,20 @@ def run_malformed(patterns):
     run.beats(100, 0, 33, 7)
     run.frame(1, 5, rows=10)
     run.frame(3, 8)
+
+    # a frame cut after row 4 window 0, then a frame of the same tag
+    run.frame(2, 9, rows=4)
+    run.beats(4, 0, 32, 9)
+    run.frame(3, 9)
+
+    # no window 0 on row 0, so nothing starts
+    run.frame(0, 10, rows=10, skip=1)
+    run.frame(1, 11)
     run.wait_output()
     run.idle(1000)
     run.ring_read(0x1A)
     run.ring_read(0x19)
+    run.ring_read(0x1B)
     run.ring_wait()
     run.end()
     return run
@@ -731,10 +966,27 @@ def run_backpressure(patterns):
     start(run)
     run.set_ready(0)
     run.frame(0, 1)
+
+    # every frame its own fusion tolerance, so a waiting profile shows the tolerance it came with
+    run.ring_write(0x16, 0x33)
+    run.ring_commit()
+    run.ring_wait()
     run.frame(1, 2)
+    run.ring_write(0x16, 0x0C)
+    run.ring_commit()
+    run.ring_wait()
     run.frame(2, 3)
     run.idle(20000)
     run.set_ready(100)
+    run.wait_output()
+
+    # ready falls after the beat of row 2, and two frames later the backtrack reaches the same history half
+    run.ready_hold(2, 4, HOLD_CYCLES)
+    for index, tolerance in enumerate((0x21, 0x46, 0x0A)):
+        run.ring_write(0x16, tolerance)
+        run.ring_commit()
+        run.ring_wait()
+        run.frame(index, 4 + index)
     run.wait_output()
     run.idle(1000)
     run.ring_read(0x1B)
@@ -767,19 +1019,35 @@ def run_commits(patterns):
     run.frame(3, 4)
     run.idle(5000)
     run.wait_output()
+    run.idle(1000)
+    run.ring_read(0x1B)
+    run.ring_wait()
     run.end()
     return run
 
 
 def run_corners(patterns):
-    run = Run("corners", patterns, [scene_corners(patterns)])
+    run = Run("corners", patterns, [scene_corners(patterns), scene_thresholds(patterns), scene_paths(patterns),
+                                    scene_gaps(patterns)])
     start(run)
     run.frame(0, 1)
     run.ring_write(0x01, 0x01)
     run.ring_commit()
     run.ring_wait()
     run.frame(0, 2)
+
+    configs = corner_registers()
+    for index, registers in enumerate(configs):
+        for address, value in sorted(registers.items()):
+            run.ring_write(address, value)
+        run.ring_commit()
+        run.ring_wait()
+        run.frame(1 + index, 3 + index)
+    check_corner_frames(run, 1, [model.config_from_registers(registers) for registers in configs])
     run.wait_output()
+    run.idle(1000)
+    run.ring_read(0x1B)
+    run.ring_wait()
     run.end()
     return run
 
@@ -829,6 +1097,25 @@ def run_ring(patterns):
     run.ring_wait()
     run.ring_read(0x12)
     run.ring_read(0x1A)
+    run.ring_read(0x1B)
+
+    # every writable bit set and cleared
+    for value in (0xAA, 0x55, 0xFF, 0x00):
+        for address in sorted(model.REGISTER_MASK):
+            run.ring_write(address, value)
+        for address in sorted(model.REGISTER_MASK):
+            run.ring_read(address)
+    for address in sorted(model.REGISTER_MASK):
+        run.ring_write(address, model.REGISTER_RESET[address])
+    run.ring_wait()
+    run.idle(RING_SETTLED)
+
+    # a burst running from the release holds a read in its last three bytes, and no reply may come
+    for length in (5, 6):
+        run.ring_reset_burst(4, length)
+        run.ring_read(0x00)
+        run.ring_read(0x13)
+        run.idle(RING_SETTLED)
     run.ring_wait()
     run.end()
     return run

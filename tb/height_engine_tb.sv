@@ -29,6 +29,7 @@ module height_engine_tb;
   localparam int RING_SEND = 4;
   localparam int RING_EXPECT = 5;
   localparam int RING_EXPECT_NONE = 6;
+  localparam int RING_RESET_BURST = 7;
 
   // reply check of a write
   localparam int ACCEPTED = 0;
@@ -104,6 +105,12 @@ module height_engine_tb;
   int last_ready_low_cycle = -1;
   int ready_low_until = 0;
   int ready_percent = 100;
+  int hold_until = 0;
+  int hold_requests = 0;
+  int hold_served = 0;
+  int hold_row;
+  int hold_tag;
+  int hold_cycles;
   bit started = 1'b0;
   bit ring_started = 1'b0;
   bit ending = 1'b0;
@@ -314,7 +321,13 @@ module height_engine_tb;
   int unsigned ready_state = 32'h2545f491;
 
   always @(posedge clk) begin
-    if (!started || cycle < ready_low_until) begin
+    if (hold_served != hold_requests && m_axis_tvalid === 1'b1 && m_axis_tuser === {10'(hold_row), 4'(hold_tag)}) begin
+      hold_until = cycle + hold_cycles;
+      hold_served = hold_requests;
+      $display("NOTE cycle %0d: m_axis_tready low for %0d cycles from the beat of row %0d, tag %0d", cycle, hold_cycles,
+               hold_row, hold_tag);
+    end
+    if (!started || cycle < ready_low_until || cycle < hold_until) begin
       m_axis_tready <= 1'b0;
     end else begin
       m_axis_tready <= (next_random(ready_state) % 100) < ready_percent;
@@ -642,6 +655,23 @@ module height_engine_tb;
     ring_request(1'b0, ADDRESS_W_STRENGTH, 8'h00, ACCEPTED, RESET_W_STRENGTH, "W_STRENGTH after a ring reset");
   endtask
 
+  // the release comes with the first of a run of zero bytes, so its last three bytes always read ID. The node has
+  // not seen ring_in_valid low since its reset, so it must not answer
+  task automatic ring_reset_burst(input int length, input int bytes);
+    ring_resets++;
+    $display("NOTE ring reset %0d for %0d ring cycles, then a burst of %0d bytes from the release", ring_resets, length,
+             bytes);
+    for (int i = 0; i < length; i++) begin
+      ring_step(1'b0, 8'h00);
+      ring_rst_n = 1'b0;
+    end
+    for (int i = 0; i < bytes; i++) begin
+      ring_step(1'b1, 8'h00);
+      ring_rst_n = 1'b1;
+    end
+    ring_expect_silence($sformatf("burst of %0d bytes from the ring reset release", bytes));
+  endtask
+
   // forwarding, pass-through and dropped packets
   task automatic ring_exercise();
     ring_request(1'b0, 7'h00, 8'h00, ACCEPTED, ID_VALUE, "ID read");
@@ -706,6 +736,9 @@ module height_engine_tb;
           RING_RESET_IN_PACKET: begin
             ring_reset_in_packet(ring_address[item], ring_value[item], ring_length[item]);
           end
+          RING_RESET_BURST: begin
+            ring_reset_burst(int'(ring_value[item]), ring_length[item]);
+          end
           RING_SEND: begin
             ring_send(ring_bytes[item], ring_length[item]);
           end
@@ -765,7 +798,8 @@ module height_engine_tb;
     end
   endtask
 
-  task automatic feed_frame(input int index, input int tag, input int rows, input bit gaps, input int unsigned seed);
+  task automatic feed_frame(input int index, input int tag, input int rows, input int skip, input bit gaps,
+                            input int unsigned seed);
     int base;
     int pattern;
     bit complete;
@@ -780,10 +814,13 @@ module height_engine_tb;
     if (rows < 1 || rows > 1024 || tag < 0 || tag > 15) begin
       fail($sformatf("frame %0d: rows %0d or tag %0d out of range", index, rows, tag));
     end
-    complete = rows == 1024;
+    complete = rows == 1024 && skip == 0;
     first = -1;
     for (int r = 0; r < rows; r++) begin
       for (int w = 0; w < 2; w++) begin
+        if (2 * r + w < skip) begin
+          continue;
+        end
         if (frame_table[base + 2 * r + w][16]) begin
           fail($sformatf("frame %0d is cut short in the frames file", index));
         end
@@ -828,7 +865,7 @@ module height_engine_tb;
   // fails when nothing moves for STALL_LIMIT cycles outside a ready_low hold
   task automatic check_progress(input string what, input int since);
     int moved;
-    moved = latest(latest(last_accept_cycle, last_pixel_cycle), latest(ready_low_until, since));
+    moved = latest(latest(last_accept_cycle, last_pixel_cycle), latest(latest(ready_low_until, hold_until), since));
     if (cycle - moved > STALL_LIMIT) begin
       fail($sformatf("%s timed out at expected beat %0d of %0d", what, expect_index + 1, expect_count));
     end
@@ -857,7 +894,7 @@ module height_engine_tb;
     since = cycle;
     forever begin
       if (cycle - last_pixel_cycle >= OUTPUT_SETTLE && cycle - last_valid_cycle >= OUTPUT_QUIET
-          && cycle >= ready_low_until && expect_index == profile_start) begin
+          && cycle >= ready_low_until && cycle >= hold_until && expect_index == profile_start) begin
         return;
       end
       check_progress("wait_output", since);
@@ -881,6 +918,9 @@ module height_engine_tb;
     end
     if (cut_requests != cut_served || cut_active) begin
       fail("a profile marked as cut saw no pixel reset");
+    end
+    if (hold_requests != hold_served) begin
+      fail("no beat met the ready_hold command");
     end
     $display("NOTE %0d beats accepted, %0d complete and %0d short profiles, %0d ring replies",
              accepted_beats, complete_profiles, short_profiles, ring_replies);
@@ -983,20 +1023,38 @@ module height_engine_tb;
       case (words[0])
         "frame", "frame_gaps": begin
           int rows;
+          int skip;
           int seed;
           rows = 1024;
+          skip = 0;
           seed = 0;
           if (words.size() < 3 || !is_decimal(words[1]) || !is_decimal(words[2])) begin
             fail($sformatf("script line %0d: %s", line_number, line));
           end
-          if (words[0] == "frame" && words.size() == 5 && words[3] == "rows" && is_decimal(words[4])) begin
-            rows = words[4].atoi();
-          end else if (words[0] == "frame_gaps" && words.size() == 4 && is_decimal(words[3])) begin
+          if (words[0] == "frame_gaps") begin
+            if (words.size() != 4 || !is_decimal(words[3])) begin
+              fail($sformatf("script line %0d: %s", line_number, line));
+            end
             seed = words[3].atoi();
-          end else if (words.size() != 3 || words[0] == "frame_gaps") begin
-            fail($sformatf("script line %0d: %s", line_number, line));
+          end else begin
+            // optional "rows N" (stop after N rows) and "skip S" (leave out the first S window-rows)
+            if (words.size() % 2 == 0) begin
+              fail($sformatf("script line %0d: %s", line_number, line));
+            end
+            for (int i = 3; i < words.size(); i += 2) begin
+              if (!is_decimal(words[i + 1])) begin
+                fail($sformatf("script line %0d: %s", line_number, line));
+              end
+              if (words[i] == "rows") begin
+                rows = words[i + 1].atoi();
+              end else if (words[i] == "skip") begin
+                skip = words[i + 1].atoi();
+              end else begin
+                fail($sformatf("script line %0d: %s", line_number, line));
+              end
+            end
           end
-          feed_frame(words[1].atoi(), words[2].atoi(), rows, words[0] == "frame_gaps", seed);
+          feed_frame(words[1].atoi(), words[2].atoi(), rows, skip, words[0] == "frame_gaps", seed);
         end
         "beats": begin
           int row;
@@ -1071,6 +1129,13 @@ module height_engine_tb;
           queue_ring((words[0] == "ring_send") ? RING_SEND : RING_EXPECT, 7'h00, 8'h00, ACCEPTED, bytes,
                      words.size() - 1);
         end
+        "ring_reset_burst": begin
+          if (words.size() != 3 || !is_decimal(words[1]) || !is_decimal(words[2]) || words[1].atoi() < 1
+              || words[1].atoi() > 255 || words[2].atoi() < 1 || words[2].atoi() > 16) begin
+            fail($sformatf("script line %0d: %s", line_number, line));
+          end
+          queue_ring(RING_RESET_BURST, 7'h00, 8'(words[1].atoi()), ACCEPTED, '0, words[2].atoi());
+        end
         "ring_expect_none": begin
           if (words.size() != 2 || !is_decimal(words[1])) begin
             fail($sformatf("script line %0d: %s", line_number, line));
@@ -1085,6 +1150,18 @@ module height_engine_tb;
             fail($sformatf("script line %0d: %s", line_number, line));
           end
           ready_percent = words[1].atoi();
+        end
+        "ready_hold": begin
+          if (words.size() != 4 || !is_decimal(words[1]) || !is_decimal(words[2]) || !is_decimal(words[3])) begin
+            fail($sformatf("script line %0d: %s", line_number, line));
+          end
+          if (hold_requests != hold_served) begin
+            fail("ready_hold given twice before its beat came");
+          end
+          hold_row = words[1].atoi();
+          hold_tag = words[2].atoi();
+          hold_cycles = words[3].atoi();
+          hold_requests = hold_requests + 1;
         end
         "ready_low": begin
           if (words.size() != 2 || !is_decimal(words[1])) begin

@@ -110,3 +110,18 @@ def test_abandon_keeps_offered_beat_and_ends_on_prefetched_row():
     assert short[1].data == beats[1].data
     assert short[1].user >> 4 == 1022
     assert short[1].last and not short[0].last
+
+
+def test_corner_patterns_reach_the_derivative_limit_and_threshold_bit_one():
+    sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+    import gen_cases
+
+    pixels = gen_cases.clipped(gen_cases.strongest_edge(100, 77))
+    assert model.derivative(4 * pixels).max() == 557940
+
+    # a derivative of pixels at three times their value is not held to multiples of four
+    high0, low0 = gen_cases.threshold_samples(0)
+    high1, _ = gen_cases.threshold_samples(1)
+    assert high0 & 2 and not (high1 - 1) & 2
+    assert low0 & 0x40
+    assert low0 < high0

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty.
+Area is standard-cell plus macro area in um2 at the stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R01
+     - synthesis, K = 4 and K = 5
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22,391 / 26,047
+     - r01_sizing.rst
+   * - R02
+     - detailed placement, ideal clocks
+     - +87.9
+     - 0
+     - -8.4
+     - not routed
+     - not routed
+     - 27,465
+     - r02_first_placement.rst
+   * - R03
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r03_mutants.rst

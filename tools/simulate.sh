@@ -1,0 +1,32 @@
+#!/bin/bash
+# usage: tools/simulate.sh rtl|rtl-random:SEED|gates FILES.f TOP LOG THREADS [+PLUSARG ...]
+# rtl-random starts every variable of the design from a random two-state value
+set -uo pipefail
+
+kind=$1
+files=$2
+top=$3
+log=$4
+threads=$5
+shift 5
+
+options=(-f "$files" --top "$top" --seed 1 --threads "$threads" --timescale 1ns/1ps)
+case $kind in
+    gates)
+        # the kit's specify blocks hold only zero delays and timing checks
+        options+=(-nospecify)
+        ;;
+    rtl-random:*)
+        options+=("--two-state=random:${kind#rtl-random:}" --two-state-module height_engine)
+        ;;
+esac
+
+mkdir -p "$(dirname "$log")"
+poppy sim "${options[@]}" "$@" > "$log" 2>&1
+status=$?
+
+# the bench's own lines, and the first errors of the simulator
+grep -E "^(FIGURE |[a-z_]+: )" "$log"
+grep -m 10 -A 1 -E "^(ERROR|Error|error)" "$log"
+echo "simulation: exit $status, log in $log"
+exit $status

@@ -132,3 +132,12 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
        column beside the row, so the line buffers move above the row's west end. The latency was measured
        again at K = 5.
      - ``workload`` (latency 2,370 cycles against 3,300); flow run R02
+   * - A3
+     - At power-up the bench released ``rst_n`` 20 ns after start, before the ring reset had reached the ring
+       domain (third ring clock edge). A four-state simulation of the placed netlist then showed the pixel
+       domain taking an unknown load request and its reload flag going unknown. In silicon that is a load of
+       unreset ring registers with the reload flag cleared.
+     - serious
+     - The power-up order is specified: ``rst_n`` stays low until ``ring_rst_n`` has been low for three ring
+       clock cycles. The testbench and the four-state bench follow it.
+     - own check: four-state simulation of the placed netlist; every bench run

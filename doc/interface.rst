@@ -344,6 +344,13 @@ Resets
 Each reset acts on its own domain, through a two-stage synchronizer for both
 assertion and release. The other domain keeps running.
 
+At power-up both resets must be low, and ``rst_n`` must stay low until
+``ring_rst_n`` has been low for at least three ``ring_clk`` cycles. Before the
+ring domain has been reset, the handshake signals it sends to the pixel
+domain are undefined, and a pixel domain leaving reset earlier could take an
+undefined load request as real and load unreset ring registers. After
+power-up either reset may be applied alone at any time.
+
 .. list-table:: Reset of one domain alone
    :header-rows: 1
 

@@ -83,6 +83,10 @@ flip-flops have no asynchronous reset. A reset therefore takes effect two
 cycles after the port falls and ends two cycles after it rises. Pipeline
 registers that carry only data are not reset, and their valid bits are.
 
+At power-up the pixel domain leaves reset only after the ring domain has been
+reset (the interface reference gives the order), because until then the load
+request that the ring domain sends is undefined.
+
 Clock gates (``clock_gate``) sit on register groups that idle for long
 stretches: the backtrack and output, the path-cost unit, the line-buffer side
 of the smoother and the ring registers. Every crossing bit goes through its

@@ -1187,8 +1187,9 @@ module height_engine_tb;
     fail("the script has no end command");
   endtask
 
+  // power-up order: the pixel reset ends only after the ring reset has acted for three ring cycles
   initial begin
-    drive_idle(16);
+    drive_idle(128);
     rst_n = 1'b1;
     while (!ring_started) begin
       pixel_step();

@@ -9,7 +9,7 @@ module four_state_tb;
   // a reset reaches the registers at the third rising edge after the port falls
   localparam int SETTLE_EDGES = 3;
 
-  localparam int PIXEL_RESET_CYCLES = 40;
+  localparam int PIXEL_RESET_CYCLES = 128;
   localparam int RING_RESET_CYCLES = 6;
   localparam int IDLE_CYCLES = 400;
   localparam int SHORT_FRAME_ROWS = 4;

@@ -18,9 +18,10 @@ PLACED_DEF = $(call stage_file,place,def)
 export BUILD_DIR = $(BUILD)
 export NETLIST = $(BUILD)/synth/$(DESIGN).v
 export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
 export NUM_CORES = $(THREADS)
 
-.PHONY: synth floorplan pdn scan place equiv early check ci clean FORCE
+.PHONY: synth floorplan pdn scan place test equiv early floorplan_check check ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -46,7 +47,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 
 # layout stages, each on the checkpoint of the one before: stage, input, output
 define layout_stage
-$(BUILD)/$(1)/inputs.sha256: $(2) flow/$(1).tcl flow/settings.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/$(1)/inputs.sha256: $(2) flow/$(1).tcl flow/settings.tcl $(sort $(CONSTRAINTS) $(FUNC_SDC) $(SHIFT_SDC)) FORCE
 	$$(call update_stamp,$$^,$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log))
 
 $(3): $(BUILD)/$(1)/inputs.sha256
@@ -64,16 +65,26 @@ $(eval $(call layout_stage,place_timing,$(call stage_file,place,odb),$(call stag
 $(PLACED_DEF): $(call stage_file,place,odb)
 
 # checks
+test:
+	python3 -m pytest -q tests
+
 equiv: place
 	$(call equiv_run,$(PLACED_DEF),$(BUILD)/synth,$(BUILD)/equiv)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
 
+floorplan_check: place
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --netlist $(NETLIST)
+
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/check -j $(THREADS)
 
-ci: check place equiv early
+ci: test check place equiv early floorplan_check
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv signoff/early signoff/check)
+
+# the project's own checks and the hand-off views
+include scripts/checks.mk
+include flow/views.mk

@@ -4,7 +4,12 @@ set_thread_count $thread_count
 read_libraries
 read_verilog $netlist
 link_design $top_module
-read_sdc $func_sdc
+
+# The timer only warns when a query in the constraints matches nothing, so such a warning stops the flow.
+tee -variable sdc_messages [list read_sdc $func_sdc]
+if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {
+  error "floorplan: $func_sdc matches nothing in: $unmatched"
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -162,6 +167,13 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 
 # padding of cells with many signal pins
 puts "floorplan: padding on [pad_wide_cells] masters"
+
+# shift constraints, read last because a second mode drops the first
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+tee -variable sdc_messages [list read_sdc -mode shift $shift_sdc]
+if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {
+  error "floorplan: $shift_sdc matches nothing in: $unmatched"
+}
 
 write_db [stage_file floorplan odb]
 write_def [stage_file floorplan def]

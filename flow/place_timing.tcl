@@ -3,15 +3,28 @@ set_thread_count $thread_count
 
 read_libraries
 read_db [stage_file place odb]
-read_sdc $func_sdc
+tee -variable sdc_messages [list read_sdc $func_sdc]
+if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {
+  error "place_timing: $func_sdc matches nothing in: $unmatched"
+}
 source $platform_dir/setRC.tcl
+
+# constraint gaps: unconstrained endpoints, ports without delays, unclocked registers, loops
+set reports [file dirname [stage_file place_timing odb]]
+tee -quiet -variable constraint_gaps {check_setup -verbose}
+if {[string trim $constraint_gaps] ne ""} {
+  set report [open $reports/check_setup.rpt w]
+  puts $report $constraint_gaps
+  close $report
+  puts [join [lsearch -all -inline -regexp [split $constraint_gaps \n] {^\S}] \n]
+  error "place_timing: the func constraints leave gaps, see $reports/check_setup.rpt"
+}
 
 # slow corner with 5% on-chip variation
 set_timing_derate -early $derate_early
 set_timing_derate -late $derate_late
 estimate_parasitics -placement
 
-set reports [file dirname [stage_file place_timing odb]]
 report_worst_slack -max
 report_tns
 report_worst_slack -min

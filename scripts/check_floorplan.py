@@ -68,6 +68,7 @@ def parse_settings(path):
 def netlist_area(path, masters):
     area = 0.0
     count = 0
+    macros = defaultdict(int)
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
     with open(path) as netlist:
         for line in netlist:
@@ -76,7 +77,9 @@ def netlist_area(path, masters):
                 width, height = masters[match.group(1)]["size"]
                 area += width * height
                 count += 1
-    return area, count
+                if masters[match.group(1)]["class"] == "BLOCK":
+                    macros[match.group(1)] += 1
+    return area, count, macros
 
 
 def sections(text, name):
@@ -161,7 +164,7 @@ def main():
     figure("core_um", "%.3f x %.3f" % (core_width, core_height), True)
     aspect = core_height / core_width
     figure("core_aspect", "%.3f (target %.1f)" % (aspect, TARGET_ASPECT), abs(aspect - TARGET_ASPECT) < 0.01)
-    area, count = netlist_area(options.netlist, masters)
+    area, count, netlist_macros = netlist_area(options.netlist, masters)
     utilization = 100.0 * area / (core_width * core_height)
     figure("netlist_cells", count, count > 0)
     figure("netlist_area_um2", "%.1f" % area, area > 0)
@@ -184,7 +187,11 @@ def main():
             if orient in ("W", "E", "FW", "FE"):
                 width, height = height, width
             macros[name] = {"box": (x, y, x + width, y + height), "orient": orient, "master": item["master"]}
-    figure("macros", len(macros), len(macros) == 7)
+    # one memory per candidate slot and one for the history, three to five slots, and two line buffers
+    memory_count = netlist_macros.get("fakeram7_2048x39", 0)
+    figure("macros", "%d of %d in the netlist" % (len(macros), sum(netlist_macros.values())),
+           len(macros) == sum(netlist_macros.values()) and 4 <= memory_count <= 6
+           and netlist_macros.get("fakeregfile_64x64", 0) == 2)
     figure("macros_not_r0", sorted(name for name, macro in macros.items() if macro["orient"] != "N") or 0,
            all(macro["orient"] == "N" for macro in macros.values()))
     names = sorted(macros)
@@ -216,7 +223,7 @@ def main():
     figure("cells_in_macro_halos", in_halo, in_halo == 0)
     memories = sorted((macro["box"][0], name) for name, macro in macros.items()
                       if macro["master"] == "fakeram7_2048x39")
-    row_ok = len(memories) == 5 and all(abs(macros[name]["box"][1] - core[1]) < 0.3 for _, name in memories)
+    row_ok = len(memories) == memory_count and all(abs(macros[name]["box"][1] - core[1]) < 0.3 for _, name in memories)
     figure("memory_row_south", " ".join(name for _, name in memories), row_ok)
     history_east = bool(memories) and "history" in memories[-1][1].lower()
     slot_indices = [int((re.findall(r"\[(\d+)\]", name) or re.findall(r"(\d+)\D*$", name) or ["-1"])[0])

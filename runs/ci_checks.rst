@@ -1,0 +1,127 @@
+CI checks on broken inputs
+==========================
+
+``make ci`` runs the model tests, ``signoff run --only lock,design,bench,mutants``,
+the flow through placement, the equivalence check of the placed netlist, ``signoff
+run --early`` on the placed DEF and ``scripts/check_floorplan.py``. The flow itself
+stops on four faults that the timer or the placer would otherwise let pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - where it is caught
+   * - a query in the func or shift constraints that matches nothing
+     - ``flow/floorplan.tcl`` (both modes) and ``flow/place_timing.tcl`` (func)
+   * - a gap in the func constraints after placement (unconstrained endpoint,
+       port without a delay, unclocked register, loop)
+     - ``flow/place_timing.tcl``, by ``check_setup``; the list goes to
+       ``place_timing/check_setup.rpt``
+   * - a macro that is unplaced, outside the core, off the manufacturing or site
+       grid, or inside another macro or its 2 um halo
+     - start of ``flow/place.tcl``
+   * - a supply pin off VDD or VSS after ``global_connect``, or a grid in parts
+     - end of ``flow/place.tcl``, then ``check_power_grid`` on both nets
+
+Each fault was put in once on a copy of a clean build (48,102 components, K = 5)
+and ``make BUILD=DEMO place THREADS=4`` was run on it. A broken checkpoint was
+written back in place of ``scan_stitch/height_engine.odb``, so only placement ran
+again. The broken constraints sat outside the repository beside a copy of
+``common.sdc`` and were given as ``FUNC_SDC=...``, which is part of every layout
+stage's input hash. Every run ended with exit code 2 from make (1 from the
+stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what was broken
+     - exit
+     - lines that flagged it
+   * - func constraints with ``set_input_delay ... [get_ports pix_strobe]``, a port
+       that does not exist
+     - 2
+     - ``[WARNING STA-0366] port 'pix_strobe' not found.`` then ``Error:
+       floorplan.tcl, 12 floorplan: .../func_unmatched.sdc matches nothing in: ...``
+   * - func constraints without the output delays of the stream, so 80 register
+       outputs reach their ports unconstrained
+     - 2
+     - ``Warning: There are 80 unconstrained endpoints.`` then ``Error:
+       place_timing.tcl, 21 place_timing: the func constraints leave gaps, see
+       .../check_setup.rpt``
+   * - line buffer ``smoother.even_buffer.memory`` moved onto slot memory 2
+     - 2
+     - ``smoother.even_buffer.memory overlaps slots.slot\[2\].memory.memory or its
+       halo`` then ``place: 3 macro placement faults``
+   * - line buffer ``smoother.odd_buffer.memory`` moved to 1.026 um beside the other
+     - 2
+     - ``smoother.odd_buffer.memory overlaps smoother.even_buffer.memory or its
+       halo`` then ``place: 3 macro placement faults``
+   * - history memory moved 1.08 um east, past the core edge but inside the die
+     - 2
+     - ``history.memory.memory lies outside the core`` then ``place: 1 macro
+       placement faults``
+   * - history memory moved 1 nm east
+     - 2
+     - ``history.memory.memory is off the site grid``
+   * - VDD pin of flop ``backtrack.backtrack_busy`` put on a net ``VDD_open``
+     - 2
+     - ``backtrack.backtrack_busy$_SDFFE_PP0P_/VDD is on VDD_open, not VDD`` then
+       ``place: 1 supply pins off VDD and VSS``
+   * - the eleven M8 VDD straps removed
+     - 2
+     - ``[WARNING PSM-9098] Cut off from the main part of net VDD: 16 part(s)``
+       then ``[ERROR PSM-0069] Check connectivity failed on VDD.``
+
+Note that the manufacturing grid of the kit is 1 nm, the database unit, so no
+location can leave it and the site grid (0.054 um by 0.27 um from the core
+origin) is the test that fails. Before the macro test was moved to the start of
+``place.tcl``, the overlap, halo and outside cases were first stopped by
+``check_placement`` after detailed placement (``DPL-9520``, ``DPL-0011`` and
+``DPL-9521``), and a macro outside the core but inside the die was not stopped at
+all.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` was run on edited copies of the clean placed DEF
+and of the flow settings. Each run exited with 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what was broken
+     - exit
+     - lines that flagged it
+   * - one inverter moved to 1.38 um west of the history memory
+     - 1
+     - ``cells_in_macro_halos 1 MISS``
+   * - history memory turned to FN
+     - 1
+     - ``macros_not_r0 ['history.memory.memory'] MISS``
+   * - ``scan_out[3]`` taken off its net
+     - 1
+     - ``scan_chains_complete 15 of 16 MISS``
+   * - chains 0 and 15 swapped at both their ports
+     - 1
+     - ``scan_flops_in_wrong_chain 0:ring.ring_out_valid$_SDFF_PP0_, ... MISS``,
+       ``ring_flops_outside_chain_15 244 MISS``
+   * - the full-width rows lengthened from 3,763 to 4,300 sites
+     - 1
+     - ``core_aspect 1.050 (target 1.2) MISS``, ``utilization_pct 46.38 (target 53
+       +- 1.0) MISS``
+   * - ``core_utilization`` set to 0.62 in a copy of the settings
+     - 1
+     - ``settings_utilization_pct 62.0 MISS``
+
+The script had expected seven macros and a row of five memories, the figures
+for K = 4, so it failed on the clean K = 5 layout. It now takes the macro count
+from the netlist, requires every one of them in the DEF, four to six memories in
+the south row and two line buffers.
+
+A whole CI run (``.ci/run`` with an empty home folder, in a fresh clone with
+its build folder inside) passed in 580 s of wall time, of which mutants took
+345 s and the early sign-off run 165 s.
+
+Not shown on a broken input: a failing ``signoff run --early`` (its exit code
+is passed on by make unchanged) and an unplaced macro, which global placement
+would place itself.

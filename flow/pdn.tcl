@@ -24,6 +24,7 @@ proc strap_offset {start} {
 }
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
 
 # Rails and memory pins reach only M5, so no rail stack lands under a reserved track. The way up to M8
 # is one cut per layer at each strap crossing, held on the M6 and M7 tracks that remain.
@@ -37,9 +38,15 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 set width [dict get $strap_m5 width]
 add_pdn_stripe -grid core -layer M5 -width $width -spacing [expr {$period - $width}] \
   -pitch [dict get $strap_m5 pitch] -offset [strap_offset $core_lx]
+# The M8 pitch and the VDD to VSS distance are rounded to whole reserved periods, so that every stack
+# below M8 lands on the middle free M6 track. On the track beside a reserved one, the M6 pad of a stack
+# comes within spacing of the reserved track.
 set width [dict get $strap_m8 width]
-add_pdn_stripe -grid core -layer $lower_power -width $width -spacing [expr {2 * $width}] \
-  -pitch [dict get $strap_m8 pitch] -offset [dict get $strap_m8 pitch]
+set pitch [format %.3f [expr {floor([dict get $strap_m8 pitch] / $period) * $period}]]
+set spacing [format %.3f [expr {ceil(3 * $width / $period) * $period - $width}]]
+add_pdn_stripe -grid core -layer $lower_power -width $width -spacing $spacing \
+  -pitch $pitch -offset [format %.3f [expr {[strap_offset $core_ly] + $pitch}]]
+puts "pdn: $lower_power straps $width um wide at a pitch of $pitch um, VDD to VSS [format %.3f [expr {$width + $spacing}]] um"
 set width [dict get $strap_m9 width]
 add_pdn_stripe -grid core -layer $upper_power -width $width -spacing [expr {2 * $width}] \
   -pitch [dict get $strap_m9 pitch] -offset [expr {[dict get $strap_m9 pitch] / 2}] -extend_to_boundary

@@ -103,6 +103,122 @@ foreach domain [dict keys $domains] {
   }
 }
 
+# Settled values with a domain's reset asserted, in three-valued logic. Ports other than the domain's reset
+# and flops other than its reset synchronizer stay unknown, so a known D means the flop is loaded by the
+# reset itself one cycle after the synchronizer asserts.
+set reset_ports {clk rst_n ring_clk ring_rst_n}
+set reset_stages {}
+dict for {domain flops} $domains {
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    if {[string match *reset_sync.* [$inst getName]]} {
+      dict set reset_stages $inst $domain
+    }
+  }
+}
+
+# A cell function, a sum of products, becomes two expressions: the output can be one, and it must be one.
+proc gate_function {master pin} {
+  set key [list $master $pin]
+  if {[dict exists $::gate_functions $key]} {
+    return [dict get $::gate_functions $key]
+  }
+  set rails {}
+  set cell [sta::find_liberty_cell $master]
+  if {$cell ne "NULL" && $cell ne ""} {
+    set port [$cell find_liberty_port $pin]
+    set function [expr {$port eq "NULL" || $port eq "" ? "" : [$port function]}]
+    set tokens [regexp -all -inline {![A-Za-z_]\w*|[A-Za-z_]\w*|[01]|[()*+]|\S} $function]
+    set high {}
+    set low {}
+    foreach token $tokens {
+      if {[regexp {^!([A-Za-z_]\w*)$} $token -> name]} {
+        append high " \$zero($name)"
+        append low " !\$one($name)"
+      } elseif {[regexp {^[A-Za-z_]\w*$} $token]} {
+        append high " \$one($token)"
+        append low " !\$zero($token)"
+      } elseif {$token in {( ) 0 1}} {
+        append high " $token"
+        append low " $token"
+      } elseif {$token in {* +}} {
+        set operator [expr {$token eq "*" ? "&&" : "||"}]
+        append high " $operator"
+        append low " $operator"
+      } else {
+        set high {}
+        break
+      }
+    }
+    if {$high ne ""} {
+      set rails [list $high $low]
+    }
+  }
+  dict set ::gate_functions $key $rails
+  return $rails
+}
+set gate_functions {}
+
+proc settled_value {net domain depth} {
+  if {$net eq "NULL" || $depth > 24} {
+    return x
+  }
+  set key [list $domain [$net getName]]
+  if {[dict exists $::settled $key]} {
+    return [dict get $::settled $key]
+  }
+  dict set ::settled $key x
+  set value x
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    set value x
+  } elseif {[$driver getTypeName] eq "dbBTerm"} {
+    if {[dict exists $::reset_ports $domain] && [$driver getName] eq [dict get $::reset_ports $domain]} {
+      set value 0
+    }
+  } else {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {[dict exists $::reset_stages $inst] && [dict get $::reset_stages $inst] eq $domain
+          && [[$driver getMTerm] getName] eq "QN"} {
+        set value [string map {0 1 1 0} [settled_value [[$inst findITerm D] getNet] $domain [expr {$depth + 1}]]]
+      }
+    } elseif {![$master isBlock]} {
+      set rails [gate_function [$master getName] [[$driver getMTerm] getName]]
+      if {[llength $rails]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set pin [[$iterm getMTerm] getName]
+            set input [settled_value [$iterm getNet] $domain [expr {$depth + 1}]]
+            set one($pin) [expr {$input ne "0"}]
+            set zero($pin) [expr {$input ne "1"}]
+          }
+        }
+        if {[catch {
+          lassign $rails high low
+          if {[expr $low]} {
+            set value 1
+          } elseif {![expr $high]} {
+            set value 0
+          }
+        }]} {
+          set value x
+        }
+      }
+    }
+  }
+  dict set ::settled $key $value
+  return $value
+}
+set settled {}
+
+# a flop with a constant D is known without any reset, and is passed over
+proc reset_loaded {flop domain} {
+  set net [[$flop findITerm D] getNet]
+  return [expr {[settled_value $net $domain 0] ne "x" && [settled_value $net none 0] eq "x"}]
+}
+
 # strips of equal count, west to east; chain 15 holds the ring domain alone
 set strips {}
 set pixel_flops [lsort -integer -index 1 [dict get $domains clk]]
@@ -115,21 +231,44 @@ for {set chain 0} {$chain < $pixel_chains} {incr chain} {
 }
 lappend strips [dict get $domains ring_clk]
 
-# chain ends: the two northmost ungated flops of a strip, else the nearest spare ones of its domain
+# Chain ends are ungated flops near the north edge, else the nearest spare ones of the domain. The last
+# flop drives scan_out in functional mode too, so it must be one that the reset loads, or scan_out stays
+# unknown until data reaches it.
+proc take_end {flop domain first last} {
+  set inst [lindex $flop 0]
+  if {![dict exists $::end_candidates $inst]} {
+    return {}
+  }
+  if {$last eq "" && [reset_loaded $inst $domain]} {
+    set last $flop
+  } elseif {$first eq ""} {
+    set first $flop
+  } else {
+    return {}
+  }
+  dict unset ::end_candidates $inst
+  return [list $first $last]
+}
+
 set ends {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set chosen {}
+  set domain [expr {$chain == $scan_chain_count - 1 ? "ring_clk" : "clk"}]
+  set first {}
+  set last {}
   foreach flop [lsort -integer -decreasing -index 2 [lindex $strips $chain]] {
-    if {[llength $chosen] < 2 && [dict exists $end_candidates [lindex $flop 0]]} {
-      lappend chosen $flop
-      dict unset end_candidates [lindex $flop 0]
+    if {$first ne "" && $last ne ""} {
+      break
+    }
+    set taken [take_end $flop $domain $first $last]
+    if {[llength $taken]} {
+      lassign $taken first last
     }
   }
-  lappend ends $chosen
+  lappend ends [list $first $last]
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set chosen [lindex $ends $chain]
-  if {[llength $chosen] == 2} {
+  lassign [lindex $ends $chain] first last
+  if {$first ne "" && $last ne ""} {
     continue
   }
   set domain [expr {$chain == $scan_chain_count - 1 ? "ring_clk" : "clk"}]
@@ -142,18 +281,23 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
   foreach spare [lsort -integer -index 1 $spares] {
-    if {[llength $chosen] == 2} {
+    if {$first ne "" && $last ne ""} {
       break
     }
-    # the strip that gives an end takes back the flop of this strip nearest to it
     set flop [lindex $spare 0]
-    dict unset end_candidates [lindex $flop 0]
+    set taken [take_end $flop $domain $first $last]
+    if {![llength $taken]} {
+      continue
+    }
+    lassign $taken first last
+
+    # the strip that gives an end takes back the flop of this strip nearest to it
     for {set other 0} {$other < $scan_chain_count} {incr other} {
       set index [lsearch -exact [lindex $strips $other] $flop]
       if {$index >= 0} {
         set nearest {}
         foreach candidate [lindex $strips $chain] {
-          if {$candidate ni $chosen} {
+          if {$candidate ni [list $first $last]} {
             lappend nearest [list $candidate [expr {abs([lindex $candidate 1] - [lindex $flop 1])}]]
           }
         }
@@ -163,14 +307,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lset strips $chain [lreplace [lindex $strips $chain] $index $index]
       }
     }
-    lappend chosen $flop
     lset strips $chain [concat [lindex $strips $chain] [list $flop]]
   }
-  if {[llength $chosen] < 2} {
-    error "scan_stitch: chain $chain has no two ungated flops for its ends"
+  if {$first eq "" || $last eq ""} {
+    error "scan_stitch: chain $chain has no ungated flops for its ends, one of them loaded by the reset"
   }
   puts "scan_stitch: chain $chain takes its ends from beside its strip"
-  lset ends $chain $chosen
+  lset ends $chain [list $first $last]
 }
 
 # from the north end down the west half of the strip, up the east half, back north

@@ -109,7 +109,8 @@ module four_state_tb;
           $display("four_state: m_axis_tlast is %b after pixel edge %0d", m_axis_tlast, pixel_edges);
         end
       end
-      if ($isunknown(scan_out)) begin
+      // chain 15 ends in the ring domain, checked on the ring clock below
+      if ($isunknown(scan_out[14:0])) begin
         unknown_scan_out++;
         if (unknown_scan_out == 1) begin
           $display("four_state: scan_out is %b after pixel edge %0d", scan_out, pixel_edges);
@@ -128,6 +129,10 @@ module four_state_tb;
 
   always @(negedge ring_clk) begin
     if (checking && ring_edges >= SETTLE_EDGES) begin
+      if ($isunknown(scan_out[15])) begin
+        unknown_scan_out++;
+        $display("four_state: scan_out[15] unknown after ring edge %0d", ring_edges);
+      end
       ring_checks++;
       if ($isunknown(ring_out_valid)) begin
         unknown_ring_valid++;

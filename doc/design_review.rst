@@ -94,7 +94,8 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
      - serious
      - The reload is requested through the same handshake as a commit. Ring writes are refused from the request
        until the acknowledge, and frames are dropped until the load is done.
-     - ``reset_pixel_odd`` (ring write in the first cycle after the reset)
+     - assertion in ``config_sync``: the ring registers hold while the load is busy (seen to fire when the
+       refusal is removed, ``ring`` run); ``reset_pixel_odd``
    * - S2
      - Abandoning a profile set ``m_axis_tlast`` on a beat that was already offered, so the payload changed while
        ``m_axis_tvalid`` was high.
@@ -108,7 +109,8 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
      - serious
      - A short window-row aborts the frame at the tag change, and none of its later beats reach the line buffers
        or filters.
-     - ``malformed`` (short window-row at row 0 straight after a complete frame)
+     - ``malformed``: a complete frame, then at once a 10-beat row 0 window 0 while point 1023 is read from
+       the line buffers; the complete frame's profile must match the model
    * - S4
      - A pixel reset shorter than a ring clock period could fall between two ring clock edges, so the ring never
        saw it and the handshakes did not realign.

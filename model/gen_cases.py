@@ -937,6 +937,11 @@ def run_malformed(patterns):
     run.beats(200, 0, 20, 3)
     run.beats(200, 1, 32, 3)
     run.frame(0, 4)
+
+    # a short window-row at row 0 while the previous frame's point 1023 is still read from the line buffers
+    run.beats(0, 0, 10, 5)
+    run.beats(0, 1, 32, 5)
+    run.beats(1, 0, 32, 5)
     run.frame(2, 6)
     run.frame(1, 7, rows=100)
     run.beats(100, 0, 33, 7)

@@ -186,4 +186,7 @@ module config_sync
     end
   end
 
+  // the bank that the pixel domain samples holds from the request until the acknowledge has been seen
+  assert property (@(posedge ring_clk) disable iff (ring_reset !== 1'b0) $past(load_busy) && load_busy |-> $stable(ring_config));
+
 endmodule

@@ -88,3 +88,18 @@ clean:
 # the project's own checks and the hand-off views
 include scripts/checks.mk
 include flow/views.mk
+include flow/back_end.mk
+
+# the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
+# own checks; every step runs, and the target fails at the end if any of them failed
+.PHONY: signoff
+signoff: back_end views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_DEF) || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_LAYOUT=$(FINAL_DEF) || failed="$$failed four-state-gates"; \
+	$(MAKE) --no-print-directory vt-mix VT_LAYOUT=$(FINAL_DEF) || failed="$$failed vt-mix"; \
+	$(MAKE) --no-print-directory utilization || failed="$$failed utilization"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

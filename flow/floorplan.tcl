@@ -108,13 +108,47 @@ proc snap {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
+
+# the lowest row from y up on which the macro's M4 pins lie on M4 tracks, so that the router reaches them
+proc pin_track_row {inst y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set layer [[ord::get_db_tech] findLayer M4]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set offset ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+      if {$offset ne ""} break
+    }
+    if {$offset ne ""} break
+  }
+  set y_dbu [expr {round($y * $dbu)}]
+  set row [expr {round($::row_height * $dbu)}]
+  for {set k 0} {$k < 16} {incr k} {
+    if {($y_dbu + $k * $row + $offset - $origin) % $step == 0} {
+      return [expr {($y_dbu + $k * $row) / double($dbu)}]
+    }
+  }
+  error "floorplan: no row puts the pins of [$inst getName] on M4 tracks"
+}
+
 # memory row along the south edge, history at the east end, pins facing west
 set x $core_ux
 foreach inst [lreverse [concat $slots $history]] {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set x [snap [expr {$x - $width}] $core_lx $site_width]
-  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation R0 -exact
-  puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $core_ly] R0"
+  set y [pin_track_row $inst $core_ly]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $y] R0"
   set x [expr {$x - $macro_gap}]
   set memory_top [expr {[[$inst getBBox] yMax] / double($dbu)}]
 }
@@ -131,6 +165,7 @@ if {$west_column < $line_buffer_inset + $line_buffer_width + 2 * $macro_halo + 1
   set stack horizontal
 }
 foreach inst $line_buffers {
+  set y [pin_track_row $inst $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $y] R0"
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]

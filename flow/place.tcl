@@ -55,6 +55,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 pad_wide_cells
 global_placement -timing_driven -density $place_density
 
+# a buffer between every switching port and the logic, so the ports present one known load and drive
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

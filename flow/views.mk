@@ -1,5 +1,5 @@
 # hand-off views of a stage's database
-STAGE_DB ?= $(BUILD)/final/$(DESIGN).odb
+STAGE_DB ?= $(BUILD)/finish/$(DESIGN).odb
 CLOCK_TREE_BUILT ?= 1
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = ss tt ff

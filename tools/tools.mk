@@ -11,5 +11,8 @@ synth_run = $(SYNTH) tools/synth.tcl $(1) $(THREADS)
 # one layout stage: script, log
 pnr_run = $(PNR) -threads $(THREADS) -log $(2) $(1)
 
+# router settings beyond OpenROAD's commands, sourced by the routing stages
+export ROUTE_HOOKS = tools/route_hooks.tcl
+
 # equivalence of a layout (DEF or netlist) with the RTL: layout, synthesis folder, work folder
 equiv_run = tools/equiv.sh $(1) $(2) $(3) $(THREADS)

@@ -13,6 +13,7 @@ gds: $(FINAL_GDS)
 
 $(eval $(call layout_stage,cts,$(call stage_file,place,odb),$(call stage_file,cts,odb)))
 $(eval $(call layout_stage,route_global,$(call stage_file,cts,odb),$(call stage_file,route_global,odb)))
+$(BUILD)/route_global/inputs.sha256: $(ROUTE_HOOKS)
 $(eval $(call layout_stage,route_detail,$(call stage_file,route_global,odb),$(call stage_file,route_detail,odb)))
 $(eval $(call layout_stage,finish,$(call stage_file,route_detail,odb),$(call stage_file,finish,odb)))
 

@@ -20,6 +20,49 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 pad_wide_cells
 
+# trunk nets of both clocks
+# The clock layer range passes over nets that reach a clock pin, those into the clock gates too, and a
+# short trunk hop can leave its guides for M3. The trunks down to the last buffer or gate are listed, so
+# that the routing hook holds each of them to the trunk layers.
+set block [ord::get_db_block]
+set clock_nets {}
+set trunk_nets {}
+set pending [lmap port {clk ring_clk} { $block findNet $port }]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[lsearch -exact $clock_nets $net] >= 0} {
+    continue
+  }
+  lappend clock_nets $net
+  set outputs {}
+  set reaches_sink 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set gate_output [[$iterm getInst] findITerm GCLK]
+    if {![$master isBlock] && ([regexp {^(BUF|INV|CKINV|HB)} [$master getName]] || $gate_output ne "NULL")} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend outputs [$output getNet]
+        }
+      }
+    } else {
+      set reaches_sink 1
+    }
+  }
+  if {!$reaches_sink} {
+    lappend trunk_nets [$net getName]
+  }
+  lappend pending {*}$outputs
+}
+puts "route_global: [llength $trunk_nets] trunk nets of [llength $clock_nets] clock nets"
+if {[info exists ::env(ROUTE_HOOKS)]} {
+  source $::env(ROUTE_HOOKS)
+}
+
 set reports [file dirname [stage_file route_global odb]]
 
 global_route -congestion_report_file $reports/congestion.rpt -verbose

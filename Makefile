@@ -78,7 +78,7 @@ floorplan_check: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --netlist $(NETLIST)
 
 check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/check -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check -j $(THREADS)
 
 ci: test check place equiv early floorplan_check
 

@@ -3,7 +3,7 @@ BACK_END_STAGES = cts route_global route_detail finish
 FINAL_DEF = $(call stage_file,finish,def)
 FINAL_GDS = $(call stage_file,finish,gds)
 
-.PHONY: cts route_global route_detail finish gds rule_figures clock_figures back_end clean_back_end
+.PHONY: cts route_global route_detail finish gds rule_figures clock_figures back_end clean_back_end picture
 
 cts: $(call stage_file,cts,odb)
 route_global: $(call stage_file,route_global,odb)
@@ -45,3 +45,10 @@ back_end: gds rule_figures clock_figures
 
 clean_back_end:
 	rm -rf $(addprefix $(BUILD)/,$(BACK_END_STAGES))
+
+# picture of the final layout for the documents, drawn at full size and reduced by two
+picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/finish/height_engine_full.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/finish/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+	python3 scripts/shrink_png.py $(BUILD)/finish/height_engine_full.png $(BUILD)/finish/height_engine.png --factor 2

@@ -4,6 +4,8 @@ DESIGN = height_engine
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 
@@ -93,9 +95,12 @@ include flow/back_end.mk
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
 # own checks; every step runs, and the target fails at the end if any of them failed
 .PHONY: signoff
-signoff: back_end views
+signoff: gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) || failed="$$failed sign-off"; \
+	for step in views rule_figures clock_figures; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_DEF) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_LAYOUT=$(FINAL_DEF) || failed="$$failed four-state-gates"; \

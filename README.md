@@ -10,36 +10,44 @@ profile as 1,024 AXI4-Stream beats. A byte-wide register ring on its own clock s
 cost weights. The block is flat, in ASAP7 at 800 MHz, with eight SRAM macros: five candidate-slot memories
 and one height history (2048x39), and two line buffers (64x64).
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The picture is the placed layout of run R02: the six 2048x39 memories along the south edge, the logic in
-the L above and west of them, and the M9 power straps.
+The picture is the routed layout: the six 2048x39 memories along the south edge, the logic in the L above
+and west of them, the two line buffers above the west end of the memory row, and the M9 power straps.
+`doc/layout_placed.png` shows the placed cells of run R02.
 
-**Status: not signed off.** The RTL, testbench, model, constraints and the flow through detailed placement
-are in place and pass CI. Clock trees, routing, the GDS and the whole sign-off run are open (see "Open
-items").
+**Status: not signed off.** The RTL is frozen (commit 81e3369). The block is routed to a GDS with no
+router markers, and the first whole sign-off passed 27 checks in both modes at SS, TT and FF. It failed
+on static IR drop (7.5% against 2.5%), which is open, and on the missing record of figures. The open
+items are listed at the end and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | bench `workload`, `FIGURE profile_cycles` |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | bench `workload`, `FIGURE latency_cycles` |
-| pixel clock, setup at SS | 1.25 ns, 40 ps uncertainty, 5% OCV | +87.9 ps at placement, ideal clocks | run R02 |
-| hold at SS and FF | 10 ps uncertainty | not yet measured (no clock tree) | open |
-| ring clock | 20 ns, asynchronous | constrained; met at placement | run R02 |
-| standard cells | about 50,000 | 35,164 synthesized; 38,558 placed plus 9,536 taps | runs R01, R02 |
-| outline | height 1.2 x width, 53% utilization | core 203.2 x 243.8 um, 53.00% | run R02, `scripts/check_floorplan.py` |
-| macro halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | `scripts/check_floorplan.py` in CI |
-| SLVT share | at most 28% of instances | 1.39% placed | `make vt-mix` |
-| scan | 16 chains, chain 15 ring domain only | 16 chains, 650 flops each and 244 in chain 15, all shift | `make scan-shift` |
-| clock tree insertion and skew at SS | at most 350 ps and 80 ps | not yet built | open |
-| IR drop | at most 2.5% per rail | not yet run | open |
-| rule figures (trunk layers, padding, reserved tracks) | zero each | not yet routed | open |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | run R03 |
-| coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| throughput | 65,536 cycles per profile | 65,536 | bench `workload` (`FIGURE profile_cycles`), sign-off R04 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | bench `workload` (`FIGURE latency_cycles`), sign-off R04 |
+| pixel clock setup, func, SS | 1.25 ns, 40 ps uncertainty, 5% OCV | +96.5 ps (TT +288.6, FF +353.5) | sign-off R04 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +30.5 ps SS, +8.6 ps FF | sign-off R04 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,059 ps at SS; all slack items pass | sign-off R04 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 204.8 ps, 26.5 ps over 9,760 sinks with the memories | `make clock_figures`, R04 |
+| standard cells | about 50,000 | 35,164 synthesized; 49,385 placed (hold buffers included), 9,572 taps | R01, R04 |
+| outline | height 1.2 x width, 53% utilization | core 203.2 x 243.8 um, 53.00% on the synthesized netlist | `scripts/check_floorplan.py`, R05 |
+| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | `scripts/check_floorplan.py` in CI |
+| layers | signals M1 to M7, power M8 and M9 | met; no wire on M8 or M9 | sign-off R04 (routing figures) |
+| SLVT share | at most 28% of instances | 1.52% | `make vt-mix` on the routed DEF |
+| trunk wire outside M5 to M7 | 0 | 0 | `make rule_figures` on the routed DEF |
+| padding violations | 0 | 0 | `make rule_figures` |
+| shapes on reserved M6/M7 tracks | 0 | 0; LEF abstract blocks 0 reserved tracks | `make rule_figures`, `make lef` |
+| static IR drop | at most 2.5% per rail | 7.18% VDD, 7.52% VSS (estimate: typical-only memory models) | sign-off R04, **open** |
+| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | `make scan-shift` on the routed netlist |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make four-state` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R03, sign-off R04 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off R04 |
 
-Figures come from the commits that added their run records in `runs/`.
+Figures come from the runs recorded in `runs/`; each record names its commit. The trunk figure of R04's
+sign-off layout was 2 wires (4.986 um); the router hook committed after it gives 0 on the rebuilt
+layout, on which the other rule and clock figures were measured again.
 
 ## Layout of the repository
 
@@ -61,7 +69,7 @@ Figures come from the commits that added their run records in `runs/`.
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the model tests, `signoff run
-signoff/height_engine.toml --only lock,design,bench,mutants`, the flow through detailed placement, the
+signoff/height_engine.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the
 equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the
 floorplan check.
 
@@ -69,14 +77,17 @@ The project needs the installed tools named in `tools/README.rst`, OpenROAD, KLa
 with NumPy and pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
 is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
-`make place` builds through detailed placement into `build/`; each stage reruns only when the content of
-its inputs changes. `make scan-shift`, `make four-state` and `make vt-mix` run the project's own checks.
+`make place` builds through detailed placement into `build/`, and `make back_end` on to the routed GDS
+(`build/finish/height_engine.gds`) with the rule and clock-tree figures; each stage reruns only when the
+content of its inputs changes. `make views` writes the hand-off views (LEF, Liberty at SS, TT and FF,
+netlists, SPEF, SDC) described in `doc/integration.rst`. `make signoff` builds everything from the build
+folder, runs the whole sign-off and the project's own checks (scan shift, four-state, Vt mix,
+utilization, rule and clock figures, the LEF track check), and fails if any of them fails.
 
 ## Open items
 
-- Clock trees, routing, the GDS, the hand-off views from the routed database and a whole sign-off run in
-  both modes.
-- Hold, the clock-tree figures, IR drop and the three rule figures, which need the routed layout.
-- The power via pads next to 16 reserved M6 tracks on the placed database (found by the LEF track check).
-- `scan_out` is unknown for about 800 cycles after reset at gate level, because the chain-end flip-flops
-  have no reset.
+- Static IR drop is 7.18% on VDD and 7.52% on VSS against 2.5%, worst at the line buffers. The grid's
+  stacks from M5 to M8 are single cuts, held to the middle free M6 track beside the reserved ones.
+- `runs/signoff.csv` is not yet recorded, so the sign-off's record check fails.
+- The whole sign-off has not yet been repeated on the layout with the router hook.
+- Two mutants survive (see `runs/r03_mutants.rst`); neither can be reached by a test.

@@ -44,3 +44,30 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - n/a
      - n/a
      - r03_mutants.rst
+   * - R04
+     - routed GDS, whole sign-off
+     - +96.5
+     - 0
+     - +8.6 (FF)
+     - 2 tracks after global-route repair, 0 after detailed routing
+     - 0 router markers, 0 DRC violations
+     - 28,063 (7,273 cells, 20,790 macros)
+     - r04_first_signoff.rst
+   * - R05
+     - RTL freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,256 synthesized
+     - r05_rtl_freeze.rst
+   * - R06
+     - own checks on the placed and routed design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r06_own_checks.rst

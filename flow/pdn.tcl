@@ -26,8 +26,8 @@ set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
 
-# Rails and memory pins reach only M5, so no rail stack lands under a reserved track. The way up to M8
-# is one cut per layer at each strap crossing, held on the M6 and M7 tracks that remain.
+# Rails and memory pins reach only M5, so no rail stack lands under a reserved track. The grid makes one
+# cut per layer at each crossing with M8, held on the M6 and M7 tracks that remain.
 set stack_via {-fixed_vias {VIA56 VIA67 VIA78} -max_rows 1 -max_columns 1 -ongrid {M6 M7}}
 
 # core grid
@@ -73,6 +73,70 @@ foreach inst [$block getInsts] {
 }
 
 pdngen
+
+# The single stack at each crossing carried the whole local current through three cuts in series. More
+# rows go in above and below it, one reserved period apart, so every one stays on a middle free M6 track,
+# and a strip on its M7 track joins their pads.
+set tech [ord::get_db_tech]
+set step [expr {round($period * $dbu)}]
+set stack_vias [lmap name {VIA56 VIA67 VIA78} { $tech findVia $name }]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps [dict create M5 {} $lower_power {}]
+  set crossings {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via ne "NULL" && [$via getName] eq "VIA56"} {
+          lappend crossings [list $swire {*}[$box getViaXY]]
+        }
+      } elseif {[dict exists $straps [[$box getTechLayer] getName]]} {
+        dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # a row needs the M5 pad of VIA56 inside an M5 strap and the M8 pad of VIA78 inside an M8 strap
+  set added 0
+  foreach crossing $crossings {
+    lassign $crossing swire x y
+    set rows {}
+    for {set row [expr {$y - 8 * $step}]} {$row <= $y + 8 * $step} {incr row $step} {
+      set fits {}
+      foreach {layer half_x half_y} [list M5 12 27 $lower_power 27 20] {
+        set inside 0
+        foreach rect [dict get $straps $layer] {
+          lassign $rect lx ly ux uy
+          if {$x - $half_x >= $lx && $x + $half_x <= $ux && $row - $half_y >= $ly && $row + $half_y <= $uy} {
+            set inside 1
+            break
+          }
+        }
+        lappend fits $inside
+      }
+      if {$fits eq {1 1}} {
+        lappend rows $row
+      }
+    }
+    foreach row $rows {
+      if {$row == $y} {
+        continue
+      }
+      foreach via $stack_vias {
+        odb::dbSBox_create $swire $via $x $row STRIPE
+      }
+      odb::dbSBox_create $swire [$tech findLayer M6] [expr {$x - 27}] [expr {$row - 27}] \
+        [expr {$x + 27}] [expr {$row + 27}] DRCFILL
+      incr added
+    }
+    if {[llength $rows] > 1} {
+      odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x - 16}] [expr {[lindex $rows 0] - 35}] \
+        [expr {$x + 16}] [expr {[lindex $rows end] + 35}] DRCFILL
+    }
+  }
+  puts "pdn: $net_name has [llength $crossings] crossings from M5 to $lower_power with $added more stacks"
+}
 
 # the platform gives M8 and M9 no resistance
 set_layer_rc -layer $lower_power -resistance 8.4e-3

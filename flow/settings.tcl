@@ -51,7 +51,7 @@ set padding_sites 1
 # power grid
 set rail_width 0.018
 set strap_m5 {width 0.12 pitch 5.376}
-set strap_m8 {width 1.6 pitch 21.6}
+set strap_m8 {width 1.6 pitch 10.8}
 set strap_m9 {width 1.6 pitch 21.6}
 set macro_strap_m5 {width 0.12 pitch 2.56}
 

@@ -28,7 +28,7 @@ were made in scratch folders and are not part of the repository.
      - RTL without the reset of ``ring_out_valid``
      - 2; ``four_state: FAIL, the outputs depend on the start state``
    * - Vt mix (``make vt-mix``)
-     - SLVT 1.52% of 38,558 cells on the routed DEF
+     - SLVT 1.52% of 49,147 cells on the routed DEF
      - a DEF with the non-scan LVT cells renamed SLVT
      - 2; ``FIGURE slvt_share_pct 40.23 limit 28.00 FAIL``
    * - utilization (``make utilization``)

@@ -533,19 +533,27 @@ worked by hand.
      - ring reset inside a write packet while frames run, after one and two
        commits
    * - malformed
-     - 4.3
-     - short and long window-rows, a short frame, a skipped tag
+     - 6.32
+     - short and long window-rows, a short window-row at row 0 straight after
+       a complete frame, a short frame, a skipped tag, a frame cut at row 4
+       followed by one of the same tag, a frame starting on window 1
    * - backpressure
-     - 3
-     - ready low for two frames, abandoned profile ending on row 1022
+     - 6
+     - ready low for two frames, abandoned profile ending on row 1022; ready
+       held low after row 2 once all history reads are done (no abandon)
    * - commits
      - 4
      - commits between back-to-back frames, a frame with idle gaps, idle after
        the last frame
    * - corners
-     - 2
+     - 5
      - saturated edges, wide plateaus, empty rows, a step at row 500,
-       equal-strength peaks, a disabled window
+       equal-strength peaks, a disabled window, thresholds equal to sample
+       values, the largest derivative, groups of up to 59 crossings, a comb of
+       seven groups per row, a spatial-weight ladder, a drifting line against
+       the fusion tolerance, gap-cost ties
    * - ring
      - 0
-     - forwarding, replies, dropped packets, ID and STATUS, refused writes
+     - forwarding, replies, dropped packets, ID and STATUS, refused writes,
+       walking patterns written and read back in every register, bursts that
+       start at the end of a ring reset

@@ -125,3 +125,15 @@ its build folder inside) passed in 580 s of wall time, of which mutants took
 Not shown on a broken input: a failing ``signoff run --early`` (its exit code
 is passed on by make unchanged) and an unplaced macro, which global placement
 would place itself.
+
+Memory row after the pin-track alignment
+----------------------------------------
+
+Once the floorplan lifted the memory row by six cell rows (from 2.70 to
+4.32 um) to put the memories' M4 pins on M4 tracks, the clean-clone CI run
+failed the floorplan check with ``memory_row_south ... MISS``, because the check
+still wanted every memory within 0.3 um of the core's south edge. The check
+now wants all memories at one height, at most 16 cell rows (4.32 um) above the
+core edge. On the placed DEF it passes; on a copy with the history memory
+lifted 10 um it fails with ``check_floorplan: FAIL (cells_in_macro_halos,
+memory_row_south)``.

@@ -223,7 +223,11 @@ def main():
     figure("cells_in_macro_halos", in_halo, in_halo == 0)
     memories = sorted((macro["box"][0], name) for name, macro in macros.items()
                       if macro["master"] == "fakeram7_2048x39")
-    row_ok = len(memories) == memory_count and all(abs(macros[name]["box"][1] - core[1]) < 0.3 for _, name in memories)
+    # one row on the south edge: the floorplan may lift the row by up to 16 cell rows (4.32 um) so that the
+    # memories' M4 pins lie on M4 tracks, and every memory stands at the same height
+    bottoms = {round(macros[name]["box"][1], 3) for _, name in memories}
+    row_ok = (len(memories) == memory_count and len(bottoms) == 1
+              and all(0 <= bottom - core[1] <= 4.32 + 0.01 for bottom in bottoms))
     figure("memory_row_south", " ".join(name for _, name in memories), row_ok)
     history_east = bool(memories) and "history" in memories[-1][1].lower()
     slot_indices = [int((re.findall(r"\[(\d+)\]", name) or re.findall(r"(\d+)\D*$", name) or ["-1"])[0])

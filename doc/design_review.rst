@@ -82,7 +82,8 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
      - serious
      - Stacks on rails under a reserved track jog to a free track, and each memory is placed so that its supply
        stripes clear the reserved tracks.
-     - flow: reserved-track figure on the routed layout (not yet run)
+     - ``make rule_figures`` (0 shapes on reserved tracks), ``make lef`` (0 reserved tracks blocked) and the
+       sign-off's grid and drop checks, run R08
    * - R11
      - ``scan_out`` was left an unconstrained endpoint in functional mode.
      - serious

@@ -71,3 +71,21 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - n/a
      - n/a
      - r06_own_checks.rst
+   * - R07
+     - grid fix, power and drop checks
+     - +95.1
+     - 0
+     - +10.6 (FF)
+     - n/a
+     - 0 router violations
+     - n/a
+     - r07_static_drop.rst
+   * - R08
+     - make signoff, SIGNOFF PASS
+     - +95.1
+     - 0
+     - +10.6 (FF)
+     - 0 after detailed routing
+     - 0
+     - 28,044 (7,254 cells, 20,790 macros)
+     - r08_signoff_pass.rst

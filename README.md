@@ -16,38 +16,37 @@ The picture is the routed layout: the six 2048x39 memories along the south edge,
 and west of them, the two line buffers above the west end of the memory row, and the M9 power straps.
 `doc/layout_placed.png` shows the placed cells of run R02.
 
-**Status: not signed off.** The RTL is frozen (commit 81e3369). The block is routed to a GDS with no
-router markers, and the first whole sign-off passed 27 checks in both modes at SS, TT and FF. It failed
-on static IR drop (7.5% against 2.5%), which is open, and on the missing record of figures. The open
-items are listed at the end and in `signoff/pending`.
+**Status: signed off.** `make signoff` on commit 0744ed3 gave `SIGNOFF PASS` (28 checks passed in the
+`func` and `shift` modes at SS, TT and FF) and every own check passed: the three rule figures are zero,
+the clock tree is within its limits, all 16 scan chains shift, and no control output is unknown after
+reset (runs/r08_signoff_pass.rst). The RTL is frozen at commit 81e3369. Figures that involve the memories
+rest on their typical-only timing views and stated powers, so they are estimates.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | bench `workload` (`FIGURE profile_cycles`), sign-off R04 |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | bench `workload` (`FIGURE latency_cycles`), sign-off R04 |
-| pixel clock setup, func, SS | 1.25 ns, 40 ps uncertainty, 5% OCV | +96.5 ps (TT +288.6, FF +353.5) | sign-off R04 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +30.5 ps SS, +8.6 ps FF | sign-off R04 |
-| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,059 ps at SS; all slack items pass | sign-off R04 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 204.8 ps, 26.5 ps over 9,760 sinks with the memories | `make clock_figures`, R04 |
-| standard cells | about 50,000 | 35,164 synthesized; 49,385 placed (hold buffers included), 9,572 taps | R01, R04 |
-| outline | height 1.2 x width, 53% utilization | core 203.2 x 243.8 um, 53.00% on the synthesized netlist | `scripts/check_floorplan.py`, R05 |
+| throughput | 65,536 cycles per profile | 65,536 | bench `workload` (`FIGURE profile_cycles`), R08 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | bench `workload` (`FIGURE latency_cycles`), R08 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +95.1 ps SS, +277.6 TT, +346.4 FF | sign-off R08 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +33.6 ps SS, +10.6 ps FF | sign-off R08 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,061.6 ps at SS; all 36 slack items pass | sign-off R08 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 208.0 ps, 27.9 ps over 9,760 sinks with the memories | `make clock_figures`, R08 |
+| standard cells | about 50,000 | 35,164 synthesized; 49,147 placed (hold buffers included) plus taps | R01, R08 |
+| outline | height 1.2 x width, 53% utilization | core 203.2 x 243.8 um, 53.00% on the synthesized netlist | `make utilization`, R05 |
 | halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | `scripts/check_floorplan.py` in CI |
-| layers | signals M1 to M7, power M8 and M9 | met; no wire on M8 or M9 | sign-off R04 (routing figures) |
-| SLVT share | at most 28% of instances | 1.52% | `make vt-mix` on the routed DEF |
-| trunk wire outside M5 to M7 | 0 | 0 | `make rule_figures` on the routed DEF |
-| padding violations | 0 | 0 | `make rule_figures` |
-| shapes on reserved M6/M7 tracks | 0 | 0; LEF abstract blocks 0 reserved tracks | `make rule_figures`, `make lef` |
-| static IR drop | at most 2.5% per rail | 7.18% VDD, 7.52% VSS (estimate: typical-only memory models) | sign-off R04, **open** |
+| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | sign-off R08 (routing) |
+| SLVT share | at most 28% of instances | 1.52% | `make vt-mix` on the routed DEF, R08 |
+| trunk wire outside M5 to M7 | 0 | 0 | `make rule_figures`, R08 |
+| padding violations | 0 | 0 | `make rule_figures`, R08 |
+| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 reserved tracks | `make rule_figures`, `make lef`, R08 |
+| static IR drop | at most 2.5% per rail | 1.40% VDD, 1.56% VSS (estimate: typical-only memory models) | sign-off R08 |
 | scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | `make scan-shift` on the routed netlist |
 | control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make four-state` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R03, sign-off R04 |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off R04 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R03, R08 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | R08 |
 
-Figures come from the runs recorded in `runs/`; each record names its commit. The trunk figure of R04's
-sign-off layout was 2 wires (4.986 um); the router hook committed after it gives 0 on the rebuilt
-layout, on which the other rule and clock figures were measured again.
+Figures come from the runs recorded in `runs/`; each record names its commit.
 
 ## Layout of the repository
 
@@ -86,8 +85,9 @@ utilization, rule and clock figures, the LEF track check), and fails if any of t
 
 ## Open items
 
-- Static IR drop is 7.18% on VDD and 7.52% on VSS against 2.5%, worst at the line buffers. The grid's
-  stacks from M5 to M8 are single cuts, held to the middle free M6 track beside the reserved ones.
-- `runs/signoff.csv` is not yet recorded, so the sign-off's record check fails.
-- The whole sign-off has not yet been repeated on the layout with the router hook.
-- Two mutants survive (see `runs/r03_mutants.rst`); neither can be reached by a test.
+- Two mutants survive (see `runs/r03_mutants.rst`); neither can be reached by a test, and the bars pass.
+- The memories have no layout in the kit and typical-only timing views: their paths, power and the drop
+  are estimates, the GDS holds them as empty cells, and LVS took them as black boxes.
+- The flow needs the router hook in `tools/` to keep the clock trunks on M5 to M7; without it the trunk
+  figure fails.
+- Only one global-route repair step leaves a few tracks of overflow, which detailed routing clears (R04).

@@ -90,4 +90,5 @@ utilization, rule and clock figures, the LEF track check), and fails if any of t
   are estimates, the GDS holds them as empty cells, and LVS took them as black boxes.
 - The flow needs the router hook in `tools/` to keep the clock trunks on M5 to M7; without it the trunk
   figure fails.
-- Only one global-route repair step leaves a few tracks of overflow, which detailed routing clears (R04).
+- Global routing ends with two or three tracks of overflow after its repair, which detailed routing clears
+  with no violation (R04); the rule is to start detailed routing with none.

@@ -77,3 +77,8 @@ max = 65536
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3300
+
+# outline at RTL freeze: 53% starting utilization, core height 1.2 times width
+[[goal]]
+figure = "die_area_um2"
+max = 51986

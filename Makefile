@@ -47,10 +47,13 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	$(call synth_run,$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -h "FLOW-040\|SLVT share" $(BUILD)/synth/synth.log
 
+# settings of a trial build (TRIAL_<NAME> in the environment, see flow/settings.tcl), hashed into the stamps
+trial_settings = $(foreach name,$(sort $(filter TRIAL_%,$(.VARIABLES))),$(name)=$($(name)))
+
 # layout stages, each on the checkpoint of the one before: stage, input, output
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $(2) flow/$(1).tcl flow/settings.tcl $(sort $(CONSTRAINTS) $(FUNC_SDC) $(SHIFT_SDC)) FORCE
-	$$(call update_stamp,$$^,$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log))
+	$$(call update_stamp,$$^,$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) $$(trial_settings))
 
 $(3): $(BUILD)/$(1)/inputs.sha256
 	$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }

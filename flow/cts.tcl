@@ -16,7 +16,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set trunk_layers {M5 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+apply_dont_use
 
 set block [ord::get_db_block]
 
@@ -141,17 +141,16 @@ report_clock_latency -clocks clk -scenes slow
 
 # The memories ask 50 ps of hold in their model, so their clock pins get more hold uncertainty for
 # the repair alone, against the routed wires that come later.
-set memory_hold_uncertainty 30
 foreach entry $memory_clock_pins {
   set iterm [lindex $entry 0]
   set_clock_uncertainty -hold $memory_hold_uncertainty [get_pins [$iterm getName]]
 }
 
 # repair at both corners
-set setup_margin 10
-set hold_margin 15
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin_cts
+if {$hold_margin_cts ne "none"} {
+  repair_timing -hold -hold_margin $hold_margin_cts
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,7 +14,9 @@ if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# core size from cell and macro area
+# The outline is frozen: the core and die come from the settings, not from the netlist's area, so that a
+# re-synthesis or an ECO never moves an outline that the chip top has planned around. The utilization
+# that the netlist gives in it is printed for the record.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -31,9 +33,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+foreach {name value step} [list width $core_width $site_width height $core_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "floorplan: the core $name $value um is not a whole number of [format %.3f $step] um steps"
+  }
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

@@ -50,7 +50,7 @@ if {[llength $macro_faults]} {
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+apply_dont_use
 
 pad_wide_cells
 global_placement -timing_driven -density $place_density

@@ -36,8 +36,10 @@ set reserved_layers {M6 M7}
 set reserved_track_period 4
 
 # floorplan
-set core_utilization 0.53
-set core_aspect 1.2
+# The outline was sized once, at the RTL freeze, from the synthesized netlist at 53% utilization with the
+# core 1.2 times as high as wide, each side rounded to the site and row grid; it is now fixed.
+set core_width 203.202
+set core_height 243.810
 set core_margin 2.7
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -60,6 +62,26 @@ set place_density 0.62
 set scan_chain_count 16
 set scan_enable_fanout 32
 
+# repair
+# Cells that no step may use: the kit's fractional drive strengths. A trial build may replace any value of
+# this section with an environment variable TRIAL_<NAME>; the make flow hashes those into its stage stamps.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+set hold_cells {}
+set setup_margin_cts 10
+set setup_margin_route 5
+set hold_margin_cts 15
+set hold_margin_route 20
+set memory_hold_uncertainty 30
+set setup_margin_eco 0
+set hold_margin_eco 5
+foreach name {dont_use_cells hold_cells setup_margin_cts setup_margin_route hold_margin_cts hold_margin_route
+              memory_hold_uncertainty setup_margin_eco hold_margin_eco} {
+  if {[info exists ::env(TRIAL_[string toupper $name])]} {
+    set $name $::env(TRIAL_[string toupper $name])
+    puts "settings: $name = [set $name] (trial)"
+  }
+}
+
 # timing
 set derate_early 0.95
 set derate_late 1.05
@@ -70,6 +92,14 @@ proc read_libraries {} {
   }
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty $lib
+  }
+}
+
+# the cells that no step may use, with the hold cells taken back out of that list
+proc apply_dont_use {} {
+  set_dont_use $::dont_use_cells
+  if {[llength $::hold_cells]} {
+    unset_dont_use $::hold_cells
   }
 }
 

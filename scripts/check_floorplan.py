@@ -8,6 +8,11 @@ import re
 import sys
 from collections import defaultdict
 
+# the frozen outline of the specification (Floorplan): core and die in um, the die a margin of 2.7 um wider
+# on each side
+FROZEN_CORE = (203.202, 243.810)
+FROZEN_DIE = (208.602, 249.210)
+OUTLINE_TOLERANCE = 0.0005
 TARGET_UTILIZATION = 53.0
 UTILIZATION_BAND = 1.0
 TARGET_ASPECT = 1.2
@@ -160,8 +165,26 @@ def main():
             max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + 0.27]
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
-    figure("die_um", "%.3f x %.3f" % (die[2] - die[0], die[3] - die[1]), True)
-    figure("core_um", "%.3f x %.3f" % (core_width, core_height), True)
+    die_size = (die[2] - die[0], die[3] - die[1])
+
+    def same(first, second):
+        return all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(first, second))
+
+    try:
+        settings_core = (float(settings["core_width"][0]), float(settings["core_height"][0]))
+        margin = float(settings["core_margin"][0])
+    except (KeyError, ValueError, IndexError):
+        print("check_floorplan: %s gives no core_width, core_height and core_margin" % options.settings)
+        return 2
+    settings_die = (settings_core[0] + 2 * margin, settings_core[1] + 2 * margin)
+    figure("die_um", "%.3f x %.3f (frozen %.3f x %.3f)" % (die_size + FROZEN_DIE), same(die_size, FROZEN_DIE))
+    figure("core_um", "%.3f x %.3f (frozen %.3f x %.3f)" % ((core_width, core_height) + FROZEN_CORE),
+           same((core_width, core_height), FROZEN_CORE))
+    figure("settings_outline_um", "core %.3f x %.3f, die %.3f x %.3f" % (settings_core + settings_die),
+           same(settings_core, FROZEN_CORE) and same(settings_die, FROZEN_DIE))
+    figure("core_origin_um", "%.3f %.3f (margin %.3f)" % (core[0] - die[0], core[1] - die[1], margin),
+           same((core[0] - die[0], core[1] - die[1]), (margin, margin)))
+    figure("die_area_um2", "%.1f" % (die_size[0] * die_size[1]), True)
     aspect = core_height / core_width
     figure("core_aspect", "%.3f (target %.1f)" % (aspect, TARGET_ASPECT), abs(aspect - TARGET_ASPECT) < 0.01)
     area, count, netlist_macros = netlist_area(options.netlist, masters)
@@ -170,8 +193,6 @@ def main():
     figure("netlist_area_um2", "%.1f" % area, area > 0)
     figure("utilization_pct", "%.2f (target %.0f +- %.1f)" % (utilization, TARGET_UTILIZATION, UTILIZATION_BAND),
            abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_BAND)
-    setting = float(settings.get("core_utilization", ["0"])[0]) * 100.0
-    figure("settings_utilization_pct", "%.1f" % setting, abs(setting - TARGET_UTILIZATION) < 0.01)
     placed_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
                       for item in components.values() if item["master"] in masters)
     figure("placed_utilization_pct", "%.2f (cells, taps and macros, for information)"

@@ -14,5 +14,8 @@ pnr_run = $(PNR) -threads $(THREADS) -log $(2) $(1)
 # router settings beyond OpenROAD's commands, sourced by the routing stages
 export ROUTE_HOOKS = tools/route_hooks.tcl
 
+# repair of the routed database, sourced by the ECO stage
+export ECO_REPAIR = tools/eco_repair.tcl
+
 # equivalence of a layout (DEF or netlist) with the RTL: layout, synthesis folder, work folder
 equiv_run = tools/equiv.sh $(1) $(2) $(3) $(THREADS)

@@ -1,13 +1,14 @@
 # clock tree, routing and finish, on the placed checkpoint
-BACK_END_STAGES = cts route_global route_detail finish
+BACK_END_STAGES = cts route_global route_detail eco finish
 FINAL_DEF = $(call stage_file,finish,def)
 FINAL_GDS = $(call stage_file,finish,gds)
 
-.PHONY: cts route_global route_detail finish gds rule_figures clock_figures back_end clean_back_end picture
+.PHONY: cts route_global route_detail eco finish gds rule_figures clock_figures back_end clean_back_end picture
 
 cts: $(call stage_file,cts,odb)
 route_global: $(call stage_file,route_global,odb)
 route_detail: $(call stage_file,route_detail,odb)
+eco: $(call stage_file,eco,odb)
 finish: $(call stage_file,finish,odb)
 gds: $(FINAL_GDS)
 
@@ -15,11 +16,15 @@ $(eval $(call layout_stage,cts,$(call stage_file,place,odb),$(call stage_file,ct
 $(eval $(call layout_stage,route_global,$(call stage_file,cts,odb),$(call stage_file,route_global,odb)))
 $(BUILD)/route_global/inputs.sha256: $(ROUTE_HOOKS)
 $(eval $(call layout_stage,route_detail,$(call stage_file,route_global,odb),$(call stage_file,route_detail,odb)))
-$(eval $(call layout_stage,finish,$(call stage_file,route_detail,odb),$(call stage_file,finish,odb)))
+# the ECO on the routed database, a copy of it when nothing needs repair
+$(eval $(call layout_stage,eco,$(call stage_file,route_detail,odb),$(call stage_file,eco,odb)))
+$(BUILD)/eco/inputs.sha256: $(ECO_REPAIR)
+$(eval $(call layout_stage,finish,$(call stage_file,eco,odb),$(call stage_file,finish,odb)))
 
 $(call stage_file,cts,def): $(call stage_file,cts,odb)
 $(call stage_file,route_global,def): $(call stage_file,route_global,odb)
 $(call stage_file,route_detail,def): $(call stage_file,route_detail,odb)
+$(call stage_file,eco,def): $(call stage_file,eco,odb)
 $(FINAL_DEF): $(call stage_file,finish,odb)
 
 # merged layout; the memories have no layout of their own and stay empty cells

@@ -10,7 +10,7 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty -corner slow $lib
   read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
-read_db [stage_file route_detail odb]
+read_db [stage_file eco odb]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl

@@ -17,7 +17,7 @@ source $platform_dir/setRC.tcl
 set trunk_layers {M5 M7}
 # Clock nets that reach no register or memory clock pin, the trunks, are held to the trunk layers.
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+apply_dont_use
 pad_wide_cells
 
 # trunk nets of both clocks
@@ -65,7 +65,36 @@ if {[info exists ::env(ROUTE_HOOKS)]} {
 
 set reports [file dirname [stage_file route_global odb]]
 
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# overflow figures from the router's messages: tracks and gcell edges of the first routes, the rounds of
+# congestion repair, and the tracks of overflow in the final congestion report
+proc overflow_figures {text} {
+  set first ""
+  set rounds 0
+  foreach line [split $text \n] {
+    if {[regexp {Overflow of the first routes: (\d+) tracks on (\d+) gcell edges} $line -> tracks edges]} {
+      set first [list $tracks $edges]
+    } elseif {[regexp {Start extra iteration (\d+)/} $line -> round]} {
+      set rounds $round
+    }
+  }
+  if {![regexp {Final congestion report(.*)$} $text -> report]} {
+    error "route_global: the router printed no final congestion report"
+  }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $report -> horizontal vertical total]} {
+    error "route_global: the final congestion report has no total line"
+  }
+  if {$first eq ""} {
+    set first {0 0}
+  }
+  return [list $first $rounds $total]
+}
+
+# The crowded gcell edges of each round are written as they stand, for the congestion map of the record.
+tee -variable first_route [list global_route -congestion_report_file $reports/congestion.rpt \
+  -congestion_report_iter_step 1 -verbose]
+lassign [overflow_figures $first_route] first rounds final
+puts "route_global: first routes [lindex $first 0] tracks of overflow on [lindex $first 1] gcell edges,\
+  $final tracks after $rounds rounds of congestion repair"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
@@ -73,7 +102,6 @@ report_worst_slack -min
 report_tns -min
 
 # repair on the global routes at both corners, with the memories' extra hold uncertainty
-set memory_hold_uncertainty 30
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
@@ -83,13 +111,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set setup_margin 5
-set hold_margin 20
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin_route
+if {$hold_margin_route ne "none"} {
+  repair_timing -hold -hold_margin $hold_margin_route
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental
+
+# The routes after repair are made anew and their overflow counted, so that detailed routing starts only
+# from routes without overflow; the router stops with an error where overflow remains.
+tee -variable final_route [list global_route -congestion_report_file $reports/congestion_final.rpt -verbose]
+lassign [overflow_figures $final_route] first rounds final
+puts "route_global: after repair, first routes [lindex $first 0] tracks on [lindex $first 1] gcell edges,\
+  $final tracks after $rounds rounds of congestion repair"
+if {$final != 0} {
+  error "route_global: $final tracks of overflow remain"
+}
 check_placement -verbose
 global_connect
 

@@ -19,6 +19,7 @@ source $platform_dir/setRC.tcl
 set trunk_layers {M5 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 apply_dont_use
+allow_hold_cells
 pad_wide_cells
 set rules $platform_dir/rcx_patterns.rules
 
@@ -35,9 +36,14 @@ proc slacks {} {
   return [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] \
     [sta::worst_slack -min -scene fast]]
 }
-proc print_slacks {when values} {
+proc limit_misses {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+proc print_slacks {when values misses} {
   lassign $values setup hold_slow hold_fast
-  puts [format "eco: %s: setup SS %.2f ps, hold SS %.2f ps, hold FF %.2f ps" $when $setup $hold_slow $hold_fast]
+  lassign $misses slews capacitances
+  puts [format "eco: %s: setup SS %.2f ps, hold SS %.2f ps, hold FF %.2f ps; %d slew and %d capacitance misses" \
+    $when $setup $hold_slow $hold_fast $slews $capacitances]
 }
 
 # the cells and wires as routed
@@ -65,14 +71,17 @@ set wires_before [wire_signatures]
 set reports [file dirname [stage_file eco odb]]
 extract $rules $reports/routed.spef
 set before [slacks]
-print_slacks "routed database" $before
+set misses [limit_misses]
+print_slacks "routed database" $before $misses
 lassign $before setup hold_slow hold_fast
+lassign $misses slews capacitances
 
 set output_db [stage_file eco odb]
 set output_def [stage_file eco def]
-if {$setup >= $setup_margin_eco && $hold_slow >= $hold_margin_eco && $hold_fast >= $hold_margin_eco} {
-  puts "eco: nothing to repair (setup margin $setup_margin_eco ps, hold margin $hold_margin_eco ps):\
-    the routed database is passed on unchanged"
+if {$setup >= $setup_margin_eco && $hold_slow >= $hold_margin_eco && $hold_fast >= $hold_margin_eco
+    && $slews == 0 && $capacitances == 0} {
+  puts "eco: nothing to repair (setup margin $setup_margin_eco ps, hold margin $hold_margin_eco ps, no slew or\
+    capacitance miss): the routed database is passed on unchanged"
   file copy -force $input_db $output_db
   file copy -force [stage_file route_detail def] $output_def
   exit 0
@@ -117,7 +126,7 @@ dict for {master count} $added {
 }
 
 extract $rules $reports/repaired.spef
-print_slacks "after the ECO" [slacks]
+print_slacks "after the ECO" [slacks] [limit_misses]
 check_placement -verbose
 global_connect
 report_design_area

@@ -139,16 +139,10 @@ estimate_parasitics -placement
 report_clock_skew -clocks clk -scenes slow
 report_clock_latency -clocks clk -scenes slow
 
-# The memories ask 50 ps of hold in their model, so their clock pins get more hold uncertainty for
-# the repair alone, against the routed wires that come later.
-foreach entry $memory_clock_pins {
-  set iterm [lindex $entry 0]
-  set_clock_uncertainty -hold $memory_hold_uncertainty [get_pins [$iterm getName]]
-}
-
 # repair at both corners
 repair_timing -setup -setup_margin $setup_margin_cts
 if {$hold_margin_cts ne "none"} {
+  allow_hold_cells
   repair_timing -hold -hold_margin $hold_margin_cts
 }
 detailed_placement

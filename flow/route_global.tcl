@@ -101,19 +101,11 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# repair on the global routes at both corners, with the memories' extra hold uncertainty
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked]} {
-        set_clock_uncertainty -hold $memory_hold_uncertainty [get_pins [$iterm getName]]
-      }
-    }
-  }
-}
+# repair on the global routes at both corners
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_route
 if {$hold_margin_route ne "none"} {
+  allow_hold_cells
   repair_timing -hold -hold_margin $hold_margin_route
 }
 detailed_placement

@@ -63,19 +63,27 @@ set scan_chain_count 16
 set scan_enable_fanout 32
 
 # repair
-# Cells that no step may use: the kit's fractional drive strengths. A trial build may replace any value of
-# this section with an environment variable TRIAL_<NAME>; the make flow hashes those into its stage stamps.
+# Cells that no step may use: the kit's fractional drive strengths, whose pattern also bars the kit's hold
+# cells HB1xp67 to HB4xp67. Those are freed for hold repair alone, since each gives more delay for its area
+# than the buffers that hold repair took before.
+# Before routing, hold is repaired to the constraints' own 10 ps uncertainty at every pin: the margin just
+# under zero repairs the ends that miss it and pads none that meet it. The ECO stage then times the routed
+# and extracted wires and repairs what is left to hold_margin_eco, which covers the difference between the
+# flow's extraction and sign-off's (up to 3 ps seen). The margins of 15 and 20 ps, and 30 ps of hold
+# uncertainty at the memories' clock pins, used before put about 9,000 more hold cells into the block than
+# the routed wires need (runs/r09_hold_repair.rst).
+# A trial build may replace any value of this section with an environment variable TRIAL_<NAME>; the make
+# flow hashes those into its stage stamps.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
-set hold_cells {}
+set hold_cells {HB*xp67_ASAP7_75t_*}
 set setup_margin_cts 10
 set setup_margin_route 5
-set hold_margin_cts 15
-set hold_margin_route 20
-set memory_hold_uncertainty 30
+set hold_margin_cts -0.001
+set hold_margin_route -0.001
 set setup_margin_eco 0
 set hold_margin_eco 5
 foreach name {dont_use_cells hold_cells setup_margin_cts setup_margin_route hold_margin_cts hold_margin_route
-              memory_hold_uncertainty setup_margin_eco hold_margin_eco} {
+              setup_margin_eco hold_margin_eco} {
   if {[info exists ::env(TRIAL_[string toupper $name])]} {
     set $name $::env(TRIAL_[string toupper $name])
     puts "settings: $name = [set $name] (trial)"
@@ -95,9 +103,13 @@ proc read_libraries {} {
   }
 }
 
-# the cells that no step may use, with the hold cells taken back out of that list
+# the cells that no step may use
 proc apply_dont_use {} {
   set_dont_use $::dont_use_cells
+}
+
+# the hold cells, which the dont-use list bars, freed for hold repair alone
+proc allow_hold_cells {} {
   if {[llength $::hold_cells]} {
     unset_dont_use $::hold_cells
   }

@@ -164,9 +164,12 @@ set y [snap [expr {$core_ly + 0.5 * $core_height}] $core_ly $row_height]
 set stack vertical
 set line_buffer_width [expr {[[[lindex $line_buffers 0] getMaster] getWidth] / double($dbu)}]
 if {$west_column < $line_buffer_inset + $line_buffer_width + 2 * $macro_halo + 14.0} {
-  # too narrow for rows on both sides, so they sit side by side above the memory row
+  # Too narrow for rows on both sides, so they stand above the west end of the memory row in a step: the
+  # second east of the first and above its top. The write data, address and control nets that the two
+  # buffers share then pass over the first buffer's top through rows of cells, where side by side they
+  # had to cross the first buffer, over which no horizontal track below M6 is free.
   set y [snap [expr {$memory_top + 2 * $macro_halo + $row_height}] $core_ly $row_height]
-  set stack horizontal
+  set stack step
 }
 foreach inst $line_buffers {
   set y [pin_track_row $inst $y]
@@ -174,9 +177,10 @@ foreach inst $line_buffers {
   puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $y] R0"
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  if {$stack eq "vertical"} {
+  if {$stack eq "vertical" || $stack eq "step"} {
     set y [snap [expr {$y + $height + 2 * $macro_halo + $row_height}] $core_ly $row_height]
-  } else {
+  }
+  if {$stack eq "step"} {
     set x [snap [expr {$x + $width + $macro_gap}] $core_lx $site_width]
   }
 }

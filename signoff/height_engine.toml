@@ -20,6 +20,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the abstract and timing models of the release, committed under views/ and built again by make views
+[[rebuilt]]
+committed = "views/height_engine.lef"
+built = "$build/views/height_engine.lef"
+
+[[rebuilt]]
+committed = "views/height_engine_*.lib"
+built = "$build/views/height_engine_*.lib"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["macros/fakeram7_2048x39.v"]

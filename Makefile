@@ -6,6 +6,8 @@ SHELL = /bin/bash
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
+# parallel jobs of the sign-off command, apart from the layout's pinned thread count
+SIGNOFF_JOBS ?= $(THREADS)
 
 include tools/tools.mk
 
@@ -103,7 +105,7 @@ signoff: gds
 	for step in views rule_figures clock_figures; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_DEF) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_LAYOUT=$(FINAL_DEF) || failed="$$failed four-state-gates"; \

@@ -102,7 +102,7 @@ include flow/back_end.mk
 .PHONY: signoff
 signoff: gds
 	@failed=""; \
-	for step in views rule_figures clock_figures; do \
+	for step in views rule_figures clock_figures clock_corners; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \

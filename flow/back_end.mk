@@ -46,6 +46,16 @@ clock_figures: $(call stage_file,finish,odb)
 	  || { tail -20 $(BUILD)/finish/clock_figures.log; exit 1; }
 	@grep "^clock_figures:\|^FIGURE" $(BUILD)/finish/clock_figures.log
 
+# insertion delay and skew of both clocks at SS, TT and FF, one corner a session, for the integration notes
+.PHONY: clock_corners
+clock_corners: spef
+	@for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner CLOCK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
+	    $(call pnr_run,scripts/clock_corners.tcl,$(BUILD)/finish/clock_corners_$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD)/finish/clock_corners_$$corner.log; exit 1; }; \
+	  grep "^clock_corners:" $(BUILD)/finish/clock_corners_$$corner.log; \
+	done
+
 back_end: gds rule_figures clock_figures
 
 clean_back_end:

@@ -1,16 +1,16 @@
 name,figure,value
 height_engine,bench_latency_cycles,2370
 height_engine,bench_profile_cycles,65536
-height_engine,cell_area_um2,7253.62
+height_engine,cell_area_um2,6555.12
 height_engine,core_area_um2,49542.7
 height_engine,die_area_um2,51985.7
 height_engine,excepted_endpoints,720
 height_engine,exceptions,6
-height_engine,hold_slack_ns,0.010557
+height_engine,hold_slack_ns,0.003266
 height_engine,max_delays_ns,1.25
 height_engine,period_ns,1.25
-height_engine,power_mw,65.1081
-height_engine,setup_slack_ns,0.095132
+height_engine,power_mw,64.2513
+height_engine,setup_slack_ns,0.094307
 height_engine,synth_cells,35156
 height_engine,timed_endpoints,40916
-height_engine,wire_length_um,270337
+height_engine,wire_length_um,253047

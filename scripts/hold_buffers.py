@@ -8,7 +8,7 @@ them. Each one is classed by the pins that it ends on, followed through further 
   scan-in      the scan input (SI) of a scan flip-flop, or a scan_out port
   memory       a pin of a memory macro
   crossing     the first stage of a two-flop synchronizer, or a register behind a qualified crossing
-  input port   a register that a primary input drives through the buffer
+  input port   a register that a primary input drives, directly or through its port buffer
   functional   any other register or output port
   mixed        pins of more than one class
 
@@ -23,6 +23,7 @@ import re
 import sys
 
 HOLD_NAME = re.compile(r"^hold\d+$")
+PORT_BUFFER = re.compile(r"^input\d+$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|memory_clock)")
 CROSSING_SINK = re.compile(r"^crossing\.(\w+_sync\.first_stage|shadow_config|status_(abandoned|errors|frames))")
 
@@ -170,7 +171,7 @@ def main():
             return "scan-in"
         if CROSSING_SINK.match(inst):
             return "crossing"
-        if driver and driver[0] == "PIN":
+        if driver and (driver[0] == "PIN" or PORT_BUFFER.match(driver[0])):
             return "input port"
         return "functional"
 

@@ -89,3 +89,30 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 28,044 (7,254 cells, 20,790 macros)
      - r08_signoff_pass.rst
+   * - R09
+     - hold repair at its cause, ECO stage (trial builds and the final flow)
+     - +85.98 (flow)
+     - 0
+     - +5.21 (FF, flow)
+     - n/a
+     - 0 router markers
+     - n/a
+     - r09_hold_repair.rst
+   * - R10
+     - global routing, line buffers in a step
+     - n/a
+     - n/a
+     - n/a
+     - 0 after 3 rounds (873 tracks on 632 edges in the first routes)
+     - n/a
+     - n/a
+     - r10_global_route.rst
+   * - R11
+     - make signoff --record, SIGNOFF PASS
+     - +94.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 27,345 (6,555 cells, 20,790 macros)
+     - r11_signoff_record.rst

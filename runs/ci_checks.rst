@@ -111,7 +111,7 @@ and of the flow settings. Each run exited with 1.
        +- 1.0) MISS``
    * - ``core_utilization`` set to 0.62 in a copy of the settings
      - 1
-     - ``settings_utilization_pct 62.0 MISS``
+     - ``settings_utilization_pct 62.0 MISS`` (a line of the check before the outline was frozen)
 
 The script had expected seven macros and a row of five memories, the figures
 for K = 4, so it failed on the clean K = 5 layout. It now takes the macro count
@@ -137,3 +137,25 @@ now wants all memories at one height, at most 16 cell rows (4.32 um) above the
 core edge. On the placed DEF it passes; on a copy with the history memory
 lifted 10 um it fails with ``check_floorplan: FAIL (cells_in_macro_halos,
 memory_row_south)``.
+
+Frozen outline
+--------------
+
+Since the outline is fixed, the check compares the placed DEF's die, core and core origin and the
+settings' ``core_width``, ``core_height`` and ``core_margin`` with the frozen outline (core 203.202 by
+243.810 um, die 208.602 by 249.210 um); ``settings_utilization_pct`` is gone with ``core_utilization``.
+On the clean placed DEF it passes. Two broken inputs, each exit 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what was broken
+     - exit
+     - lines that flagged it
+   * - the DEF's die 5.4 um wider (``DIEAREA ( 0 0 ) ( 214002 249210 )``)
+     - 1
+     - ``die_um 214.002 x 249.210 (frozen 208.602 x 249.210) MISS``, and the east pins and the clock
+       pin then off their places
+   * - ``core_width`` set to 208.602 in a copy of the settings
+     - 1
+     - ``settings_outline_um core 208.602 x 243.810, die 214.002 x 249.210 MISS``

@@ -144,3 +144,22 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
      - The power-up order is specified: ``rst_n`` stays low until ``ring_rst_n`` has been low for three ring
        clock cycles. The testbench and the four-state bench follow it.
      - own check: four-state simulation of the placed netlist; every bench run
+   * - A4
+     - After the RTL freeze (81e3369) no RTL, port or memory changed; the rows from here on are changes to
+       the floorplan. The floorplan sized the core from each netlist's area, so a re-synthesis or an ECO
+       would have moved the outline that the chip top plans around.
+     - serious
+     - The outline derived at the freeze (core 203.202 by 243.810 um, die 208.602 by 249.210 um) is fixed in
+       the flow's settings, and the floorplan check holds the placed design and the settings to it.
+     - own check: floorplan check in CI, seen to fail on a die 5.4 um wider and on settings with another
+       width (``runs/ci_checks.rst``)
+   * - A5
+     - The two line buffers stood side by side above the west end of the memory row, both facing west.
+       Their shared write data, address and control nets crossed the western buffer, where only M6 runs
+       horizontally, and every gcell edge that global routing still had to clear in its congestion rounds
+       lay there.
+     - minor
+     - The buffers stand in a step: the second east of the first and above its top. The first routes
+       overflow on 628 gcell edges instead of 889, and the stage refuses detailed routing with any
+       overflow left.
+     - flow run R10; every bench run is unaffected (no RTL change)

@@ -1,71 +1,236 @@
 Integration notes
 =================
 
-The height engine is delivered as a hardened block: a GDS, a LEF abstract, Liberty timing models for both
-clocks at three corners, netlists, parasitics and the constraints as read. The SoC carries two engines,
-one for each camera, as identical netlists on one register ring.
+The height engine is delivered as a hardened block of 208.602 by 249.210 um: a GDS, a LEF abstract,
+Liberty timing models for both clocks at SS, TT and FF, netlists, parasitics at each corner and the
+constraints of each mode. The SoC carries two engines, one for each camera. Both are the same block,
+placed twice; each has its own clock, reset and register-ring ports, and the two can sit on one register
+ring. The figures below come from the routed block of release 1.0, as measured in run R11 on the same
+layout, unless another run is named.
 
-Clocks and resets
------------------
+Pins
+----
+
+Signal pins are 0.024 by 0.084 um on M5 along the north edge and 0.084 by 0.024 um on M4 along the
+west and east edges, on the routing tracks of their layer. Locations are pin centres from the block's
+lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - location (um)
+   * - ``pix_*`` (80)
+     - west
+     - M4
+     - y 182.460 to 211.068
+   * - ``m_axis_*`` (81)
+     - east
+     - M4
+     - y 173.436 to 189.948
+   * - ``clk``
+     - north
+     - M5
+     - x 104.316
+   * - ``rst_n``
+     - north
+     - M5
+     - x 86.652
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` (9), ``ring_out_*`` (9), ``scan_en``
+     - north
+     - M5
+     - x 129.852 to 134.460
+   * - ``scan_in[*]`` (16)
+     - north
+     - M5
+     - x 5.052 to 203.388
+   * - ``scan_out[*]`` (16)
+     - north
+     - M5
+     - x 56.700 to 66.492
+   * - ``VDD``, ``VSS``
+     - every M9 strap, full height
+     - M9
+     - see Power
+
+The LEF abstract gives every pin's exact shape. The pixel pins face the abutting sensor receiver and
+the stream pins the 3D point processor.
+
+Clocks
+------
 
 ``clk`` is the 800 MHz pixel clock, shared with the sensor receiver and the 3D point processor.
-``ring_clk`` is the 50 MHz register-ring clock and is asynchronous to ``clk``. The pixel clock pin is at
-the middle of the north edge. The tree inside the block has an insertion delay of at most 350 ps and a
-skew of at most 80 ps at the slow corner, so the top can balance the block against the receiver and the
-point processor.
+``ring_clk`` is the 50 MHz register-ring clock and is asynchronous to ``clk``. Both trees are built
+inside the block and run from the clock pin to every register and memory clock pin. The top balances
+its receiver and point processor against the insertion delays below, which are each corner's own
+delays without derates, over every sink (10 of the ``clk`` sinks are memory clock pins).
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is synchronized inside its own
-domain. At power-up both must be low, and ``rst_n`` must stay low until ``ring_rst_n`` has been low for at
-least three ``ring_clk`` cycles. After power-up either reset may be applied alone. The interface reference
-gives what each port does during and after a reset of each domain.
+.. list-table:: Clock insertion delay and skew (``make clock_corners`` on the layout of R11)
+   :header-rows: 1
 
-In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is high. The 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``; chain 15 holds the ring domain's flip-flops only. Every scan flip-flop
-has an inverting output, so a chain of odd length inverts the shifted data.
+   * - clock
+     - corner
+     - insertion min / mean / max (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - 178.4 / 184.0 / 199.3
+     - 20.9
+   * - ``clk``
+     - TT
+     - 131.9 / 137.8 / 150.0
+     - 18.0
+   * - ``clk``
+     - FF
+     - 105.8 / 112.6 / 123.2
+     - 17.5
+   * - ``ring_clk``
+     - SS
+     - 114.8 / 116.1 / 116.8
+     - 2.0
+   * - ``ring_clk``
+     - TT
+     - 84.5 / 86.5 / 87.7
+     - 3.2
+   * - ``ring_clk``
+     - FF
+     - 67.2 / 69.8 / 71.5
+     - 4.3
 
-Ports and pins
---------------
+The specification's limits, 350 ps of insertion and 80 ps of skew for ``clk`` at SS, are checked by
+``make clock_figures``: 199.3 ps of insertion and 20.9 ps of skew over 9,760 sinks (run R11).
+
+Ports and budgets
+-----------------
+
+The port delays count from the mean clock arrival at the block's registers. The Liberty models carry
+the block's side of each path, from the clock pin, so the top needs no insertion delay of its own for
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - edge
-     - budget
+     - clock
+     - budget inside the block
    * - ``pix_*``
-     - upper west
-     - 500 ps input delay, from the abutting sensor receiver
-   * - ``m_axis_*``
-     - upper east
-     - 625 ps output delay, and 625 ps input delay on ``m_axis_tready``
-   * - ``ring_*``
-     - north
+     - ``clk``
+     - 750 ps after a 500 ps input delay from the receiver; 0 ps minimum input delay
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
+     - ``clk``
+     - 625 ps to the output, 5 fF load
+   * - ``m_axis_tready``
+     - ``clk``
+     - 625 ps after a 625 ps input delay
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
      - 9 ns in and out
-   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_*``
-     - north
-     - 30% of the clock period in both modes
+   * - ``rst_n``, ``scan_en``, ``scan_in[0..14]``, ``scan_out[0..14]``
+     - ``clk``
+     - 30% of the period in each mode
+   * - ``ring_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 30% of the period in each mode
 
-Every switching port has a buffer between it and the logic. The delays count from the mean clock arrival
-at the block's registers, which the Liberty models carry.
+Every switching port has a buffer between it and the logic, and the top drives each input with at least
+a BUFx4 (BUFx8 on the clocks), as the constraints assume.
 
-Routing, power and the reserved tracks
---------------------------------------
+Resets and modes
+----------------
 
-The block routes its signals on M1 to M7 and its supply on M8 and M9, with the supply pins on M9. Every
-fourth track of M6 and M7, at 0.016 um plus a multiple of 0.256 um from the block's origin, stays empty
-across the whole block for the chip's own sensor-to-processor routes. The power via stacks are placed on
-the middle free M6 track of each group of three, so none comes within spacing of a reserved track.
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is synchronized inside its own
+domain. At power-up both must be low, and ``rst_n`` must stay low until ``ring_rst_n`` has been low for at
+least three ``ring_clk`` cycles, with both clocks running. After power-up either reset may be applied
+alone. The interface reference gives what each port does during and after a reset of each domain.
 
-The static drop limit of 2.5% per rail applies to the block's own grid fed from its M9 pins. The chip's
-grid adds its own drop above the block, so the two levels share the chip's budget.
+In the ``func`` mode ``scan_en`` is low. In the ``shift`` mode both clocks run at 10 ns and ``scan_en``
+is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``; chain 15 holds the ring domain's
+flip-flops only. Every scan flip-flop has an inverting output, so a chain of odd length inverts the
+shifted data.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``. Its grid runs from the M1 and M2
+rails through M5 straps and via stacks to M8 and M9 straps, each 1.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - ``VDD`` at (um)
+     - ``VSS`` at (um)
+   * - M9
+     - vertical, full height
+     - x = 18.3 + 21.6 k, k = 0 to 8
+     - x = 13.5 + 21.6 k, k = 0 to 8
+   * - M8
+     - horizontal, full width
+     - y = 19.344 + 10.752 k, k = 0 to 21
+     - y = 14.480 + 10.752 k, k = 0 to 21
+
+Every M9 strap is a supply pin of the block over its whole length. The top's grid meets the block on
+M9: its own M9 straps run on through the block's outline at the same x positions, or its bumps and
+straps above land on the block's M9 straps. The top routes no signal on M8 or M9 over the block.
+
+The static drop of the block, fed at its M9 straps, at the workload's power is 1.39% (9.71 mV) of VDD and
+1.55% (10.9 mV) of VSS (run R11), both worst at the western line buffer. The requirements allow 2.5% on each rail for the whole path from the bumps,
+and the drops of the levels add, so the chip's grid from the bumps to the block's M9 pins has
+0.95% of the supply left on the worse rail. The memories' powers are the stated 3.5 mW for each
+2048x39 macro and 1.5 mW for each 64x64 macro, so these figures are estimates.
+
+Routing over the block
+----------------------
+
+Inside the block signals route on M1 to M7, and the supply on M1, M2, M5, M8 and M9 with via stacks
+through M6 and M7. Every fourth track of M6
+and M7, at 0.016 um plus a multiple of 0.256 um from the block's origin (974 tracks on M6, 815 on M7),
+stays empty across the whole block, and the chip may route its own sensor-to-processor wires on them
+over the block. The abstract leaves a corridor of 0.096 um open over each such track and obstructs the
+rest of M1 to M7; the top routes nothing else over the block below M8.
+
+The three rule figures of the final routed database, from ``make rule_figures`` in run R11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - trunk wire outside M5 to M7
+     - 0 (0.000 um)
+   * - padding violations
+     - 0
+   * - shapes on reserved M6/M7 tracks
+     - 0
+
+``scripts/check_lef_tracks.py`` counts the reserved tracks that the abstract blocks, and ``make lef``
+fails unless the count is zero. On the views of release 1.0 it found 0 of 1,789 blocked.
+
+Timing models
+-------------
+
+``views/height_engine_ss.lib``, ``_tt.lib`` and ``_ff.lib`` give setup and hold of every input and
+clock-to-output of every output against ``clk`` or ``ring_clk``, and ``scan_en`` against both. They
+include the block's clock trees and its port buffers. They carry no clock uncertainty, no derate and no
+input driver, because the top applies its own uncertainty and derates to the block like any other
+cell and its own drivers to the pins. Each model was written in a session with only its corner loaded.
+The platform's extraction rules hold one model, so the three SPEF files carry the same parasitics and
+only the cell delays differ between the corners.
+
+The memories have typical-only timing views, used at every corner with a 10% derate on each side in
+the block's own sign-off. Every arc that passes a memory, the memory read paths and the hold at the
+memory pins are therefore estimates, as are the power and the static drop.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block to ``build/views/``. ``make lef``, ``liberty``,
-``netlist``, ``spef`` and ``sdc`` write one kind each, from the database named by ``STAGE_DB`` (by default
-the routed and filled database, ``build/finish/height_engine.odb``). ``make gds`` writes the merged GDS to
-``build/finish/height_engine.gds``.
+``make views`` writes the views of the routed and filled database to ``build/views/``, and ``make gds``
+writes the merged GDS to ``build/finish/height_engine.gds``. ``make release_views`` copies the abstract
+and the three timing models to ``views/``, where those of the release are committed; every whole
+sign-off builds them again and requires them to equal the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +238,9 @@ the routed and filled database, ``build/finish/height_engine.odb``). ``make gds`
    * - file
      - contents
    * - ``height_engine.lef``
-     - abstract with pins and cover obstructions on every layer in use
+     - abstract with pins, obstructions on M1 to M7 and the corridors over the reserved tracks
    * - ``height_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model for ``clk`` and ``ring_clk`` at SS, TT and FF
+     - timing models for ``clk`` and ``ring_clk`` at SS, TT and FF
    * - ``height_engine.v``
      - netlist without supply pins and without physical-only cells
    * - ``height_engine_power.v``
@@ -87,14 +252,6 @@ the routed and filled database, ``build/finish/height_engine.odb``). ``make gds`
    * - ``height_engine.def``
      - the routed layout, written before extraction
 
-The abstract leaves a corridor of 0.096 um open over each reserved track, and any shape of the block
-inside a corridor stays an obstruction. ``scripts/check_lef_tracks.py`` counts the reserved tracks that
-the abstract blocks, and ``make lef`` fails unless the count is zero.
-
-Each timing model is written in a session with only its corner loaded, from constraints without port
-drivers, clock uncertainty or derates, because the top applies its own to the block. The memories have
-only a typical timing view, so every figure that depends on them is an estimate. The platform's
-extraction rules hold a single model, so the three SPEF files carry the same values.
-
 The memories (``fakeram7_2048x39`` and ``fakeregfile_64x64``) have no layout in the kit. The merged GDS
-holds them as empty cells of their names, to be replaced by the real memories' layout at the chip.
+holds them as empty cells of their names, to be replaced by the real memories' layout at the chip, and
+the block's LVS took them as black boxes with their LEF pins.

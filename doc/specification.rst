@@ -95,9 +95,10 @@ own ``sync_cell``.
 Floorplan
 ---------
 
-The outline is a rectangle of height 1.2 times its width at 53% utilization,
-counted as standard-cell and macro area over core area on the synthesized
-netlist. The eight macros and the synthesized cell area give the size.
+The outline was derived once, at the RTL freeze, as a rectangle of height 1.2
+times its width at 53% utilization, counted as standard-cell and macro area over
+core area on the synthesized netlist, and is fixed from then on. The eight
+macros and the synthesized cell area gave the size.
 
 .. list-table:: Outline at K = 5
    :header-rows: 1
@@ -121,9 +122,30 @@ netlist. The eight macros and the synthesized cell area give the size.
      - 203.2 x 243.8 um
      - 49,543
 
-With W x 1.2 W = 49,540 um2, W is 203.2 um. The die adds a 2.7 um margin on
-each side for the pins, 208.6 by 249.2 um. At the planned K = 4 the same rule
+With W x 1.2 W = 49,540 um2, W is 203.2 um. Rounded to the 0.054 um site and
+the 0.27 um row, the core is 203.202 by 243.810 um (3,763 sites by 903 rows).
+The die adds a 2.7 um margin on each side for the pins: 208.602 by 249.210 um,
+51,985.7 um2, which is the die-area goal. At the planned K = 4 the same rule
 gives a core of about 190 by 230 um.
+
+These figures are the block's outline for the chip. The flow takes them from
+its settings (``core_width``, ``core_height`` and ``core_margin`` in
+``flow/settings.tcl``) and no longer from the netlist, so neither a
+re-synthesis nor an ECO moves the outline. The floorplan check in CI holds
+the placed design and the settings to this outline and fails on any other.
+
+Size as built
+~~~~~~~~~~~~~
+
+The requirements estimate about 50,000 standard cells. At K = 5, the top of the
+accepted range of three to five candidates, the block is smaller: synthesis
+gives 35,164 cells (run R05), placement 38,961 with the port buffers and the
+repair of slew and setup (taps excluded, run R09), and the routed block 40,031.
+The routed count adds 296 clock-tree buffers and 1,152 hold cells (1,122 at the
+tree, 2 at global routing, 28 from the ECO stage) and drops 378 cells that the
+setup repair at the tree took out. Before the hold repair was set at its cause
+(run R09), the routed block held 49,147 cells, 9,904 of them hold buffers. No
+logic was added and no function cut to move the count.
 
 The six 2048x39 memories stand in one row along the south edge, unrotated,
 west to east slot 0 to slot 4 and then the height history, the history flush
@@ -134,7 +156,12 @@ the read-data registers. The logic lies in an L around the row:
 
 * the west column (about 27 um wide) and the strip above the row at its west
   end hold the pixel input, both line buffers, the smoother and the derivative
-  filter, next to the pixel pins on the upper west edge
+  filter, next to the pixel pins on the upper west edge. The column is too
+  narrow for rows on both sides of a line buffer, so the two buffers stand
+  above the west end of the row in a step, the second east of the first and
+  above its top. The write data, address and control nets that they share
+  then pass over the first buffer's top through rows of cells; side by side
+  they had to cross it where no horizontal track below M6 is free.
 * the strip above the row (203 by about 75 um) holds the peak unit in the
   west, then the path-cost unit, the backtrack and the history control above
   the memories, and the output at the east end beside the output pins
@@ -143,6 +170,20 @@ the read-data registers. The logic lies in an L around the row:
 
 Signals route on M1 to M7 and power on M8 and M9. Clock trunks use M5 to M7
 only, and every fourth track of M6 and M7 is left empty.
+
+Timing margins in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times both modes at SS and FF with 40 ps of setup and 10 ps of hold
+uncertainty, 5% derates and 10% on the memories. The flow repairs setup
+with 10 ps to spare at the clock tree and 5 ps at global routing. Hold is
+repaired before routing to the 10 ps uncertainty alone, with no margin, so
+that only ends that miss get hold cells. After detailed routing the ECO
+stage extracts the wires and repairs every end under 5 ps of hold slack and
+every slew or capacitance miss. The 5 ps cover the difference between the
+flow's extraction and the sign-off's, which was between 0.5 and 3.0 ps on the
+layouts measured (run R09). Hold paths between ``clk`` and ``ring_clk`` are
+not timed, since every crossing passes a synchronizer or a handshake.
 
 Memory read path
 ~~~~~~~~~~~~~~~~

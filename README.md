@@ -12,41 +12,59 @@ and one height history (2048x39), and two line buffers (64x64).
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed layout: the six 2048x39 memories along the south edge, the logic in the L above
-and west of them, the two line buffers above the west end of the memory row, and the M9 power straps.
-`doc/layout_placed.png` shows the placed cells of run R02.
+The picture is the routed layout of release 1.0: the six 2048x39 memories along the south edge, the
+logic in the L above and west of them, the two line buffers in a step above the west end of the memory
+row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of run R02.
 
-**Status: signed off.** `make signoff` on commit 0744ed3 gave `SIGNOFF PASS` (28 checks passed in the
-`func` and `shift` modes at SS, TT and FF) and every own check passed: the three rule figures are zero,
-the clock tree is within its limits, all 16 scan chains shift, and no control output is unknown after
-reset (runs/r08_signoff_pass.rst). The RTL is frozen at commit 81e3369. Figures that involve the memories
-rest on their typical-only timing views and stated powers, so they are estimates.
+**Status: signed off, release 1.0.** `make signoff` gave `SIGNOFF PASS` (29 checks passed in the `func`
+and `shift` modes at SS, TT and FF) and every own check passed: the three rule figures are zero, the
+clock tree is within its limits, all 16 scan chains shift, and no control output is unknown after reset
+(run R11, `runs/r11_signoff_record.rst`, which renewed `runs/signoff.csv`). Release 1.0 is the layout
+of that run; the clean-checkout release run is recorded in `runs/r12_release.rst`. The RTL is frozen at
+commit 81e3369 and the outline at core 203.202 x 243.810 um. Figures that involve the memories rest on
+their typical-only timing views and stated powers, so they are estimates.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | bench `workload` (`FIGURE profile_cycles`), R08 |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | bench `workload` (`FIGURE latency_cycles`), R08 |
-| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +95.1 ps SS, +277.6 TT, +346.4 FF | sign-off R08 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +33.6 ps SS, +10.6 ps FF | sign-off R08 |
-| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,061.6 ps at SS; all 36 slack items pass | sign-off R08 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 208.0 ps, 27.9 ps over 9,760 sinks with the memories | `make clock_figures`, R08 |
-| standard cells | about 50,000 | 35,164 synthesized; 49,147 placed (hold buffers included) plus taps | R01, R08 |
-| outline | height 1.2 x width, 53% utilization | core 203.2 x 243.8 um, 53.00% on the synthesized netlist | `make utilization`, R05 |
+| throughput | 65,536 cycles per profile | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | sign-off R11 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | sign-off R11 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | sign-off R11 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | `make clock_figures`, R11 |
+| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | R05, R09 |
+| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | sign-off goal and `make utilization`, R11 |
 | halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | `scripts/check_floorplan.py` in CI |
-| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | sign-off R08 (routing) |
-| SLVT share | at most 28% of instances | 1.52% | `make vt-mix` on the routed DEF, R08 |
-| trunk wire outside M5 to M7 | 0 | 0 | `make rule_figures`, R08 |
-| padding violations | 0 | 0 | `make rule_figures`, R08 |
-| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 reserved tracks | `make rule_figures`, `make lef`, R08 |
-| static IR drop | at most 2.5% per rail | 1.40% VDD, 1.56% VSS (estimate: typical-only memory models) | sign-off R08 |
-| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | `make scan-shift` on the routed netlist |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make four-state` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R03, R08 |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | R08 |
+| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | sign-off R11 (routing) |
+| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | `make route_global`, R10 |
+| SLVT share | at most 28% of instances | 2.77% | `make vt-mix` on the routed DEF, R11 |
+| trunk wire outside M5 to M7 | 0 | 0 | `make rule_figures`, R11 |
+| padding violations | 0 | 0 | `make rule_figures`, R11 |
+| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | `make rule_figures`, `make lef`, R11 |
+| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | sign-off R11 |
+| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | `make scan-shift` on the routed netlist, R11 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make four-state`, R11 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R03, R11 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | R11 |
 
-Figures come from the runs recorded in `runs/`; each record names its commit.
+Figures come from the runs recorded in `runs/`; each record names its commit. The requirements planned
+about 50,000 standard cells; at K = 5, the top of the accepted range, the block has 40,031, of which
+1,152 are hold cells since the hold repair was set at its cause (R09; 9,904 before). No logic was added
+to reach a size.
+
+## Release 1.0
+
+Release 1.0 holds the RTL, the testbench and model, the constraints of both modes, the flow from
+synthesis to the ECO stage and GDS, the sign-off configuration and the hand-off views below. The LEF
+abstract and the Liberty models at SS, TT and FF are committed in `views/` and proven equal to a fresh
+build by every whole sign-off. `make views` builds all the hand-off views from the routed database into
+`build/views/`: the LEF abstract, the Liberty models, the netlists, the SPEF at each corner and the SDC of
+each mode; `make gds` builds the merged GDS, in which the memories are empty cells. `make release_views`
+copies the abstract and the timing models into `views/`. `doc/integration.rst` is written for the chip
+team: pins, clocks at each corner, budgets, resets, the supply grid and drop, the reserved tracks and the
+use of the timing models.
 
 ## Layout of the repository
 
@@ -59,7 +77,8 @@ Figures come from the runs recorded in `runs/`; each record names its commit.
 | `tests/` | model tests, generated bench cases (`tests/cases/`), scan-shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
 | `flow/` | one layout script per stage, settings by stage, view scripts |
-| `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks) |
+| `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks) and the hold-cell counts |
+| `views/` | the LEF abstract and Liberty models of the release, generated by `make release_views` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes and the design review, in reStructuredText |
@@ -77,11 +96,14 @@ with NumPy and pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and t
 is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
 `make place` builds through detailed placement into `build/`, and `make back_end` on to the routed GDS
-(`build/finish/height_engine.gds`) with the rule and clock-tree figures; each stage reruns only when the
-content of its inputs changes. `make views` writes the hand-off views (LEF, Liberty at SS, TT and FF,
+(`build/finish/height_engine.gds`) with the rule and clock-tree figures. After detailed routing the ECO
+stage (`make eco`) times the extracted wires and repairs what misses, or passes the database on
+unchanged. Each stage reruns only when the content of its inputs changes. `make views` writes the hand-off views (LEF, Liberty at SS, TT and FF,
 netlists, SPEF, SDC) described in `doc/integration.rst`. `make signoff` builds everything from the build
 folder, runs the whole sign-off and the project's own checks (scan shift, four-state, Vt mix,
-utilization, rule and clock figures, the LEF track check), and fails if any of them fails.
+utilization, rule and clock figures, clock figures at each corner, the LEF track check), and fails if
+any of them fails. `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets the sign-off
+command's jobs apart from the layout's pinned `THREADS`.
 
 ## Open items
 
@@ -90,5 +112,7 @@ utilization, rule and clock figures, the LEF track check), and fails if any of t
   are estimates, the GDS holds them as empty cells, and LVS took them as black boxes.
 - The flow needs the router hook in `tools/` to keep the clock trunks on M5 to M7; without it the trunk
   figure fails.
-- Global routing ends with two or three tracks of overflow after its repair, which detailed routing clears
-  with no violation (R04); the rule is to start detailed routing with none.
+- Hold at FF is met by 3.3 ps, at a memory pin (`runs/r11_signoff_record.rst`); the ECO stage's 5 ps
+  margin on the flow's extraction left that much at sign-off.
+- Global routing still needs three congestion rounds over the western line buffer before it reaches no
+  overflow (R10).

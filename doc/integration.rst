@@ -105,9 +105,9 @@ The specification's limits, 350 ps of insertion and 80 ps of skew for ``clk`` at
 Ports and budgets
 -----------------
 
-The port delays count from the mean clock arrival at the block's registers. The Liberty models carry
-the block's side of each path, from the clock pin, so the top needs no insertion delay of its own for
-them.
+The block's constraints count each port delay from the mean clock arrival at its registers (180 ps
+after the clock pin at SS). The Liberty models give every arc from the clock pin, so their figures
+include the block's clock tree.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ The height engine is delivered as a hardened block of 208.602 by 249.210 um: a G
 Liberty timing models for both clocks at SS, TT and FF, netlists, parasitics at each corner and the
 constraints of each mode. The SoC carries two engines, one for each camera. Both are the same block,
 placed twice; each has its own clock, reset and register-ring ports, and the two can sit on one register
-ring. The figures below come from the routed block of release 1.0, as measured in run R11 on the same
-layout, unless another run is named.
+ring. The figures below come from the routed block of release 1.0 (commit f3b33b9), as measured in run
+R11 and again in the release run R12 on the same layout, unless another run is named.
 
 Pins
 ----

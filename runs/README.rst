@@ -116,3 +116,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,345 (6,555 cells, 20,790 macros)
      - r11_signoff_record.rst
+   * - R12
+     - release 1.0: clean checkout, make signoff --release, SIGNOFF PASS
+     - +94.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 27,345 (6,555 cells, 20,790 macros)
+     - r12_release.rst

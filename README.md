@@ -16,13 +16,15 @@ The picture is the routed layout of release 1.0: the six 2048x39 memories along 
 logic in the L above and west of them, the two line buffers in a step above the west end of the memory
 row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of run R02.
 
-**Status: signed off, release 1.0.** `make signoff` gave `SIGNOFF PASS` (29 checks passed in the `func`
-and `shift` modes at SS, TT and FF) and every own check passed: the three rule figures are zero, the
-clock tree is within its limits, all 16 scan chains shift, and no control output is unknown after reset
-(run R11, `runs/r11_signoff_record.rst`, which renewed `runs/signoff.csv`). Release 1.0 is the layout
-of that run; the clean-checkout release run is recorded in `runs/r12_release.rst`. The RTL is frozen at
-commit 81e3369 and the outline at core 203.202 x 243.810 um. Figures that involve the memories rest on
-their typical-only timing views and stated powers, so they are estimates.
+**Status: signed off, release 1.0 at commit f3b33b9.** A clean checkout of that commit ran `make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder in 38 minutes and gave `SIGNOFF PASS` (30 checks
+passed in the `func` and `shift` modes at SS, TT and FF, the record check against `runs/signoff.csv`
+and the rebuilt check of the committed views among them, nothing open), and every own check passed: the
+three rule figures are zero, the clock tree is within its limits, all 16 scan chains shift, and no
+control output is unknown after reset (`runs/r12_release.rst`). Its layout is byte-for-byte that of run
+R11 (`runs/r11_signoff_record.rst`), which renewed `runs/signoff.csv`. The RTL is frozen at commit
+81e3369 and the outline at core 203.202 x 243.810 um. Figures that involve the memories rest on their
+typical-only timing views and stated powers, so they are estimates.
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ to reach a size.
 
 ## Release 1.0
 
-Release 1.0 holds the RTL, the testbench and model, the constraints of both modes, the flow from
+Release 1.0 is commit f3b33b9, signed off by run R12. It holds the RTL, the testbench and model, the constraints of both modes, the flow from
 synthesis to the ECO stage and GDS, the sign-off configuration and the hand-off views below. The LEF
 abstract and the Liberty models at SS, TT and FF are committed in `views/` and proven equal to a fresh
 build by every whole sign-off. `make views` builds all the hand-off views from the routed database into

@@ -159,3 +159,6 @@ On the clean placed DEF it passes. Two broken inputs, each exit 1:
    * - ``core_width`` set to 208.602 in a copy of the settings
      - 1
      - ``settings_outline_um core 208.602 x 243.810, die 214.002 x 249.210 MISS``
+
+A whole CI run on a fresh clone of the release documents (commit f493e5d, empty home folder) passed in
+10 minutes 19 seconds of wall time.

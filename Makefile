@@ -96,6 +96,7 @@ clean:
 include scripts/checks.mk
 include flow/views.mk
 include flow/back_end.mk
+include eco/eco.mk
 
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
 # own checks; every step runs, and the target fails at the end if any of them failed
@@ -111,5 +112,8 @@ signoff: gds
 	$(MAKE) --no-print-directory four-state FOUR_STATE_LAYOUT=$(FINAL_DEF) || failed="$$failed four-state-gates"; \
 	$(MAKE) --no-print-directory vt-mix VT_LAYOUT=$(FINAL_DEF) || failed="$$failed vt-mix"; \
 	$(MAKE) --no-print-directory utilization || failed="$$failed utilization"; \
+	for step in eco_test eco_gds eco_views eco_checks eco_equiv eco_signoff; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

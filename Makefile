@@ -87,7 +87,7 @@ floorplan_check: place
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check -j $(THREADS)
 
-ci: test check place equiv early floorplan_check
+ci: test check place equiv early floorplan_check eco_check
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv signoff/early signoff/check)
@@ -112,7 +112,7 @@ signoff: gds
 	$(MAKE) --no-print-directory four-state FOUR_STATE_LAYOUT=$(FINAL_DEF) || failed="$$failed four-state-gates"; \
 	$(MAKE) --no-print-directory vt-mix VT_LAYOUT=$(FINAL_DEF) || failed="$$failed vt-mix"; \
 	$(MAKE) --no-print-directory utilization || failed="$$failed utilization"; \
-	for step in eco_test eco_gds eco_views eco_checks eco_equiv eco_signoff; do \
+	for step in eco_test eco_gds eco_views eco_layout_checks eco_equiv eco_signoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

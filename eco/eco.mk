@@ -23,8 +23,8 @@ ECO_SOURCES = $(ECO_PATCH) design.json Makefile $(RTL) $(CONSTRAINTS) $(sort $(w
   tools/simulate.sh tools/remove_output.py tools/netlist_from_def.tcl scripts/checks.mk scripts/simulation_files.py \
   scripts/simulation_netlist.py
 
-.PHONY: eco_tree eco_synth eco_cone eco_layout eco_finish eco_gds eco_views eco_release_views eco_checks \
-  eco_equiv eco_test eco_signoff eco_picture
+.PHONY: eco_tree eco_synth eco_cone eco_layout eco_finish eco_gds eco_views eco_release_views eco_layout_checks \
+  eco_equiv eco_test eco_check eco_signoff eco_picture
 
 eco_tree: $(ECO_DIR)/design.json
 eco_synth: $(ECO_DIR)/synth/$(DESIGN).v
@@ -49,6 +49,11 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/tree.sha256 eco/design_json.py
 eco_test: $(ECO_DIR)/design.json
 	cd $(ECO_TREE) && python3 -m pytest -q tests
 	python3 scripts/compare_cases.py --before tests/cases --after $(ECO_TREE)/tests/cases --bits 55
+
+# the same, and the copy's bench and coverage, for continuous integration
+eco_check: eco_test
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage --out $(ECO_DIR)/signoff_check \
+	  -j $(THREADS)
 
 $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/design.json
 	mkdir -p $(ECO_DIR)/synth
@@ -104,7 +109,7 @@ eco_equiv: $(ECO_DEF) $(ECO_DIR)/synth/$(DESIGN).v
 	  $(THREADS)
 
 # the project's own checks on the ECO database
-eco_checks: $(ECO_ODB) $(ECO_DEF) eco_views
+eco_layout_checks: $(ECO_ODB) $(ECO_DEF) eco_views
 	@failed=""; \
 	python3 scripts/rule_figures.py --def $(ECO_DEF) --lef $(RULE_LEFS) || failed="$$failed rule_figures"; \
 	{ BUILD_DIR=$(ECO_DIR) $(call pnr_run,scripts/clock_figures.tcl,$(ECO_DIR)/finish/clock_figures.log) > /dev/null \
@@ -121,8 +126,8 @@ eco_checks: $(ECO_ODB) $(ECO_DEF) eco_views
 	$(MAKE) --no-print-directory four-state FOUR_STATE_LAYOUT=$(ECO_DEF) CHECKS_DIR=$(ECO_DIR)/checks \
 	  || failed="$$failed four-state-gates"; \
 	$(MAKE) --no-print-directory vt-mix VT_LAYOUT=$(ECO_DEF) || failed="$$failed vt-mix"; \
-	if [ -n "$$failed" ]; then echo "eco_checks: failed:$$failed"; exit 1; fi; \
-	echo "eco_checks: every check passed"
+	if [ -n "$$failed" ]; then echo "eco_layout_checks: failed:$$failed"; exit 1; fi; \
+	echo "eco_layout_checks: every check passed"
 
 eco_signoff: $(ECO_GDS) eco_views
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) --out $(ECO_DIR)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -213,7 +213,7 @@ foreach pair $held {
 }
 
 # A cone reads a register, memory or port at the net nearest the reader, on the net itself or behind
-# buffers that it drives, so that it loads no long wire of the release.
+# the buffers and hold cells that it drives, so that it loads no long wire of the release.
 proc buffered_nets {net} {
   set nets [list $net]
   set pending [list $net]
@@ -225,7 +225,7 @@ proc buffered_nets {net} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[regexp {^BUFx} [$master getName]]} {
+      if {[regexp {^(BUFx|HB\d)} [$master getName]]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL" && [lsearch -exact $nets [$output getNet]] < 0} {
           lappend nets [$output getNet]
@@ -292,7 +292,12 @@ proc reference_net {reference reader} {
       }
     }
     port {
-      set net [[$block findBTerm $first] getNet]
+      # behind the port's own buffer, which every input port has, so that no logic hangs on the pin
+      set nets [lrange [buffered_nets [[$block findBTerm $first] getNet]] 1 end]
+      if {![llength $nets]} {
+        error "eco: port $first has no input buffer"
+      }
+      return [nearest_net $nets [anchor_point $reader]]
     }
   }
   return [nearest_net [buffered_nets $net] [anchor_point $reader]]

@@ -132,8 +132,9 @@ eco_layout_checks: $(ECO_ODB) $(ECO_DEF) eco_views
 eco_signoff: $(ECO_GDS) eco_views
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) --out $(ECO_DIR)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-eco_picture: $(ECO_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_DIR)/finish/$(DESIGN)_full.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/finish/picture.log 2>&1 \
+# close view of the ECO's cells for the documents; selection needs the GUI, drawn off screen
+eco_picture: $(ECO_DEF) eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_DIR)/finish/eco_cells_full.png \
+	  ECO_PREFIX=$(ECO_PREFIX) openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(ECO_DIR)/finish/picture.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/finish/picture.log; exit 1; }
-	python3 scripts/shrink_png.py $(ECO_DIR)/finish/$(DESIGN)_full.png $(ECO_DIR)/finish/$(DESIGN).png --factor 2
+	python3 scripts/shrink_png.py $(ECO_DIR)/finish/eco_cells_full.png $(ECO_DIR)/finish/eco_cells.png --factor 3

@@ -179,8 +179,12 @@ One beat is sent per profile point, rows 1023 down to 0.
      - fused height
    * - ``m_axis_tdata[52:48]``
      - conf0, confidence of wavelength 0 (0 = no height)
-   * - ``m_axis_tdata[55:53]``
+   * - ``m_axis_tdata[54:53]``
      - 0
+   * - ``m_axis_tdata[55]``
+     - fusion conflict (release 1.1): both confidences > 0 and
+       abs(h0 - h1) > 16 x FUSE_TOL, so the fused height is the more
+       confident height and not the mean; 0 in release 1.0
    * - ``m_axis_tdata[60:56]``
      - conf1
    * - ``m_axis_tdata[63:61]``

@@ -450,6 +450,15 @@ configuration.
 * with both confidences > 0: fused = floor((h0 + h1) / 2) when
   abs(h0 - h1) <= 16 x FUSE_TOL, else h1 when conf1 > conf0, else h0
 * with one confidence > 0, fused is that height, and with none it is 0
+* the fusion-conflict flag, ``m_axis_tdata[55]``, is 1 exactly when both
+  confidences are > 0 and abs(h0 - h1) > 16 x FUSE_TOL, with the h0, h1 and
+  FUSE_TOL of the fused height, so it marks the points whose fused height is
+  the more confident height instead of the mean
+
+The flag is part of release 1.1. In release 1.0 bit 55 is 0, and every other
+bit of the beat is the same in both releases. The flag travels with its beat
+through the beat queue, so it is held with the rest of an offered beat and
+sent with the prefetched beat of an abandoned profile.
 
 ``m_axis_tuser`` is {row, frame tag} and ``m_axis_tlast`` is 1 on row 0. A beat
 once offered keeps every bit of ``m_axis_tdata``, ``m_axis_tuser`` and
@@ -598,3 +607,41 @@ worked by hand.
      - forwarding, replies, dropped packets, ID and STATUS, refused writes,
        walking patterns written and read back in every register, bursts that
        start at the end of a ring reset
+   * - conflict (release 1.1)
+     - 5
+     - the fusion-conflict flag at abs(h0 - h1) = 16 x FUSE_TOL (0) and one more
+       (1) for both signs, one or both confidences 0, FUSE_TOL 0, 0x33, 0x5A,
+       0xA5 and 255 changed by a commit before each frame, a beat with the
+       flag held by ready low for 2,000 cycles, an abandoned profile whose
+       last two beats carry flags 1 and 0
+
+Releases
+--------
+
+Release 1.0 is the frozen design. Its RTL, memory models, testbench, model and
+constraints stay as released, and the flow rebuilds its routed database to the
+same final DEF.
+
+Release 1.1 adds the fusion-conflict flag of the Output section. It is made as
+a functional ECO on release 1.0's routed database, so that the layout of
+release 1.0 is kept. The RTL, model, case generator, model tests and bench run
+list of release 1.1 are the patch eco/release_1_1.patch, which make applies to
+a copy of the tree. The copy's cases are written again by its own generator;
+every frame and script file of release 1.0 comes out the same, and expected
+beats differ only in bit 55 (scripts/compare_cases.py holds them to that). The
+patched RTL adds one register bit beside each of the four beat-queue entries,
+``queue_conflict``, written with the beat and loaded into bit 55 of the output
+register with it.
+
+The ECO synthesizes the patched copy and finds the changed registers as those
+whose fan-in reaches a register that release 1.0 lacks: the four
+``queue_conflict`` flip-flops and ``m_axis_tdata[55]``. Their fan-in cones, back
+to existing registers and ports, are copied into the routed database as new
+cells, since gate and net names of the two netlists do not match. The new
+cells are legalized into free sites with every cell of release 1.0 held in
+place, the new flip-flops are scan flip-flops on the nearest leaf of their own
+clock gate's tree and join the nearest scan chain, the gate left without a
+load is removed, and only the changed nets are routed again. The ECO has its
+own sign-off configuration, signoff/height_engine_1_1.toml, with the same
+limits, a frozen table that starts from release 1.0's final DEF, and goals set
+from the planned cone (116 cells, no cell moved, at most 260 nets routed again).

@@ -6,7 +6,8 @@ Liberty timing models for both clocks at SS, TT and FF, netlists, parasitics at 
 constraints of each mode. The SoC carries two engines, one for each camera. Both are the same block,
 placed twice; each has its own clock, reset and register-ring ports, and the two can sit on one register
 ring. The figures below come from the routed block of release 1.0 (commit f3b33b9), as measured in run
-R11 and again in the release run R12 on the same layout, unless another run is named.
+R11 and again in the release run R12 on the same layout, unless another run is named. Release 1.1 is
+the same block with one more output bit; its differences are listed under Release 1.1.
 
 Pins
 ----
@@ -223,6 +224,51 @@ only the cell delays differ between the corners.
 The memories have typical-only timing views, used at every corner with a 10% derate on each side in
 the block's own sign-off. Every arc that passes a memory, the memory read paths and the hold at the
 memory pins are therefore estimates, as are the power and the static drop.
+
+Release 1.1
+-----------
+
+Release 1.1 sets ``m_axis_tdata[55]`` as the fusion-conflict flag (see the interface reference). It was
+made as an ECO on the routed database of release 1.0, and its sign-off (run R13) found the outline, the
+pins and their order, the ports and the place of every cell of release 1.0 unchanged. The block is
+therefore a drop-in replacement: the top's floorplan, grid, pin access and routing over the block stay
+as they are. Its views are committed in ``views/release_1_1/`` beside those of release 1.0, and ``make
+eco_views`` builds all of them into ``build/release_1_1/views/``.
+
+What changes for the chip team:
+
+.. list-table:: Release 1.1 against release 1.0 (views and runs R12 and R13)
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``m_axis_tdata[55]``
+     - 0 in every beat
+     - the fusion-conflict flag, from the same output register
+   * - clock to ``m_axis_tdata[55]``, smallest load and slew, SS / FF
+     - 258.4 / 154.8 ps
+     - 288.0 / 169.5 ps
+   * - ``m_axis_tready`` setup and hold, smallest slew, SS
+     - 254.7 ps, 67.7 ps
+     - 272.8 ps, 53.2 ps
+   * - scan chain 14 (``scan_in[14]`` to ``scan_out[14]``)
+     - 650 flip-flops
+     - 654 flip-flops
+   * - ``clk`` sinks, insertion and skew at SS
+     - 9,760, 199.3 ps, 20.9 ps
+     - 9,764, 199.3 ps, 20.9 ps
+   * - static drop, VDD / VSS
+     - 1.39% / 1.55%
+     - 1.39% / 1.55%
+
+The register behind ``m_axis_tdata[55]`` now also feeds the flag's hold logic, so its clock-to-output
+delay grew by about 30 ps, and ``m_axis_tready`` drives one more gate behind its port cell. Both stay
+well inside the 625 ps port budgets. The four new flip-flops of chain 14 lie ahead of
+``stream.queue[188]``, ``stream.queue[256]``, ``stream.queue[263]`` and ``stream.queue_write_pointer[1]``;
+a test program for the chain must shift 654 bits to pass through it. The other chains, the clock trees'
+insertion at every corner (``make eco_layout_checks``, within 0.1 ps of the table in Clocks) and the
+power figures are those of release 1.0.
 
 Hand-off views
 --------------

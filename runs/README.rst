@@ -125,3 +125,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,345 (6,555 cells, 20,790 macros)
      - r12_release.rst
+   * - R13
+     - release 1.1: ECO on R12's routed database, make eco_signoff --record, SIGNOFF PASS
+     - +94.3
+     - 0
+     - +3.3 (FF)
+     - not printed by the incremental route
+     - 0
+     - 27,358 (6,568 cells, 20,790 macros)
+     - r13_release_1_1_eco.rst

@@ -423,14 +423,16 @@ foreach entry $eco_new_registers {
 
 # Scan: each new flip-flop joins the chain of the nearest scan flip-flop of the release, just ahead of it,
 # and takes its scan enable.
+# chain lines are words split at blanks, so that the names keep their escapes
 set chains {}
-set source [open $chains_file]
-foreach line [split [read $source] \n] {
-  if {[llength $line] >= 2} {
-    lappend chains $line
+set chain_lines [open $chains_file]
+foreach line [split [read $chain_lines] \n] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] >= 2} {
+    lappend chains $words
   }
 }
-close $source
+close $chain_lines
 
 set chained {}
 foreach entry $eco_new_registers {
@@ -479,7 +481,7 @@ foreach entry $eco_new_registers {
 }
 set sink [open $output_dir/scan_chains.txt w]
 foreach members $chains {
-  puts $sink $members
+  puts $sink [join $members " "]
 }
 close $sink
 

@@ -614,6 +614,13 @@ worked by hand.
        0xA5 and 255 changed by a commit before each frame, a beat with the
        flag held by ready low for 2,000 cycles, an abandoned profile whose
        last two beats carry flags 1 and 0
+   * - ranking (release 1.1)
+     - 4
+     - a group carried across a beat boundary against an equal copy later in
+       the row, a fourth list entry whose crossing sum reaches bit 14, ties
+       of equal strength between a four-group comb closing in one beat and a
+       later line, faint lines behind that comb, a reference register written
+       without a commit
 
 Releases
 --------

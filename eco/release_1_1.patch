@@ -1,22 +1,23 @@
 diff --git a/design.json b/design.json
-index 2d34b6a..c7444a6 100644
+index 2d34b6a..dc6967d 100644
 --- a/design.json
 +++ b/design.json
-@@ -70,7 +70,8 @@
+@@ -70,7 +70,9 @@
        "+test=backpressure",
        "+test=commits",
        "+test=corners",
 -      "+test=ring"
 +      "+test=ring",
-+      "+test=conflict"
++      "+test=conflict",
++      "+test=ranking"
      ],
      "timescale": "1ns/1ps"
    },
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 3847b6c..ba80a12 100644
+index 3847b6c..2523953 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -359,6 +359,146 @@ def check_corner_frames(run, first_index, configs):
+@@ -359,6 +359,288 @@ def check_corner_frames(run, first_index, configs):
                            f"fuse tolerance bit {bit}")
  
  
@@ -160,10 +161,152 @@ index 3847b6c..ba80a12 100644
 +        raise RuntimeError("conflict run: the beat held low by ready is not a conflict")
 +
 +
++# candidate order: ties, carried groups and full beats in the peak unit
++
++RANKING_LEVEL = 120
++RANKING_BLOCK = 8
++
++
++def level_row(*parts):
++    return clipped(RANKING_LEVEL + sum(parts, np.zeros(model.WINDOW_PIXELS)))
++
++
++def comb_pixels(start, slopes):
++    """Pixels alternating about the level with an envelope that grows and falls by these slopes."""
++    pixels = np.zeros(model.WINDOW_PIXELS)
++    envelope = 0.0
++    for i, slope in enumerate(slopes):
++        envelope += slope
++        pixels[start + i] = (-1) ** (start + i) * envelope
++    return pixels
++
++
++# the seven fast slopes close one group in each pair of beat 6, the weakest in pair 0, and leave none open
++RANKING_COMB = comb_pixels(40, [2] * 8 + list(range(6, 13)) + [-2] * 40)
++
++
++def group_spans(samples, config, window):
++    """(open, close, strength, crossing sum) of each closed group, in close order."""
++    d = [int(v) for v in samples]
++    spans = []
++    opened = None
++    for n, value in enumerate(d):
++        if opened is None:
++            if value > config.positive_threshold[window]:
++                opened, strength, crossings = n, value, 0
++            continue
++        if d[n - 1] >= 0 and value < 0:
++            crossings += 64 * (n - 1) + model.crossing_offset(d[n - 1], value)
++        strength = max(strength, value)
++        if value < -config.negative_threshold[window]:
++            spans.append((opened, n, strength, crossings))
++            opened = None
++    return spans
++
++
++def row_spans(pixels, config, window=0):
++    return group_spans(model.derivative(4 * np.asarray(pixels, dtype=np.int64)), config, window)
++
++
++def line_of_strength(center, target, config):
++    """A faint line whose group has exactly this strength, found by denting one or two pixels."""
++    for tenth in range(130, 170):
++        base = level_row(gaussian(center, 1.8, tenth / 10))
++        for i in range(center - 6, center + 7):
++            for j in range(i, center + 7):
++                for step_i in (-3, -2, -1, 1, 2, 3):
++                    for step_j in (0, -1, 1) if j > i else (0,):
++                        pixels = base.copy()
++                        pixels[i] += step_i
++                        pixels[j] += step_j
++                        spans = row_spans(pixels, config)
++                        if len(spans) == 1 and spans[0][2] == target:
++                            return pixels
++    raise RuntimeError(f"no line of strength {target}")
++
++
++def blocks(scene, window, guide, test):
++    # guide rows hold one line, so the path enters each test block next to it
++    for row in range(0, model.ROWS, 2 * RANKING_BLOCK):
++        scene[row:row + RANKING_BLOCK, window] = guide
++        scene[row + RANKING_BLOCK:row + 2 * RANKING_BLOCK, window] = test
++
++
++def ranking_rows(config):
++    comb = RANKING_COMB
++    weakest = min(row_spans(level_row(comb), config), key=lambda span: span[2])
++    tie = line_of_strength(130, weakest[2], config)
++    double = gaussian(180, 1.8, 60) + gaussian(185, 1.8, 60)
++    rows = {
++        # two faint lines before the comb, so the weakest comb group pushes out the second
++        "faint": level_row(gaussian(14, 1.8, 14.5), gaussian(28, 1.8, 13)) + comb,
++        "faint guide": level_row(gaussian(28, 1.8, 13)),
++        # a strong line before the comb and a later line of the same strength as its weakest group
++        "equal": level_row(gaussian(20, 1.8, 60)) + comb + tie - RANKING_LEVEL,
++        "equal guide": tie,
++        # a group carried across beats 7 and 8 and its copy inside beat 11, equal in strength
++        "carried": level_row(gaussian(63, 1.8, 120), gaussian(93, 1.8, 120)),
++        # three strong lines, then a double line of two crossings whose sum has bit 14 set
++        "fourth": level_row(*(gaussian(c, 1.8, 120) for c in (40, 80, 120)), double),
++        "fourth guide": level_row(double),
++    }
++    return rows
++
++
++def check_ranking_rows(rows, config):
++    comb = row_spans(level_row(RANKING_COMB), config)
++    if len(comb) != 4 or {close // 8 for _, close, _, _ in comb} != {6}:
++        raise RuntimeError("ranking: the comb must close four groups in one beat")
++    weakest = min(range(4), key=lambda i: (comb[i][2], -i))
++    if weakest == 3 or not comb[weakest][2] & 4:
++        raise RuntimeError("ranking: the weakest comb group must close before pair 3, with strength bit 2 set")
++
++    faint = row_spans(rows["faint"], config)
++    if len(faint) != 6 or max(span[2] for span in faint[:2]) >= comb[weakest][2]:
++        raise RuntimeError("ranking: the faint lines must be weaker than every comb group")
++
++    equal = row_spans(rows["equal"], config)
++    if len(equal) != 6 or equal[-1][2] != comb[weakest][2] or equal[0][2] <= comb[weakest][2]:
++        raise RuntimeError("ranking: the late line must tie the weakest comb group")
++
++    carried = row_spans(rows["carried"], config)
++    (open0, close0, strength0, _), (open1, close1, strength1, _) = carried
++    if not (open0 // 8 < close0 // 8 and open1 // 8 == close1 // 8 and strength0 == strength1):
++        raise RuntimeError("ranking: the carried group and its copy do not match")
++    if not strength0 & 0x100 or max(model.derivative(4 * rows["carried"])[8 * (close0 // 8):close0 + 1]) >= strength0:
++        raise RuntimeError("ranking: the carried strength must come from the first beat, with bit 8 set")
++
++    fourth = row_spans(rows["fourth"], config)
++    if len(fourth) != 4 or not fourth[3][3] >> 14 & 1 or min(span[2] for span in fourth[:3]) <= fourth[3][2]:
++        raise RuntimeError("ranking: the double line must be fourth, with crossing-sum bit 14 set")
++    if sum(1 for span in fourth if span[1] // 8 == fourth[3][1] // 8) != 1:
++        raise RuntimeError("ranking: the double line must close alone in its beat")
++
++
++def scenes_ranking(patterns, config):
++    rows = ranking_rows(config)
++    check_ranking_rows(rows, config)
++    index = {name: patterns.get(("ranking", name), lambda g, p=pixels: p) for name, pixels in rows.items()}
++
++    # the guides become the temporal history of the lists two frames later
++    guides = np.zeros((model.ROWS, 2), dtype=np.int64)
++    guides[:, 0] = index["faint guide"]
++    guides[:, 1] = index["equal guide"]
++
++    sums = np.zeros((model.ROWS, 2), dtype=np.int64)
++    sums[:, 0] = index["carried"]
++    blocks(sums, 1, index["fourth guide"], index["fourth"])
++
++    lists = np.zeros((model.ROWS, 2), dtype=np.int64)
++    lists[:, 0] = index["faint"]
++    lists[:, 1] = index["equal"]
++    return guides, sums, lists
++
++
  # frame-level interpreter of a run script
  
  class Profile:
-@@ -1126,8 +1266,43 @@ def run_ring(patterns):
+@@ -1126,8 +1408,73 @@ def run_ring(patterns):
      return run
  
  
@@ -202,9 +345,39 @@ index 3847b6c..ba80a12 100644
 +    return run
 +
 +
++def run_ranking(patterns):
++    # own costs are zero, so only distances and candidate order choose the path
++    registers = {0x12: 0x00}
++    config = model.config_from_registers(registers)
++    run = Run("ranking", patterns, list(scenes_ranking(patterns, config)))
++    start(run)
++    for address, value in sorted(registers.items()):
++        run.ring_write(address, value)
++    run.ring_commit()
++    run.ring_wait()
++    for index in range(3):
++        run.frame(index, 1 + index)
++
++    # a register written without COMMIT must not reach the next frame
++    run.ring_write(0x03, 0x24)
++    run.ring_wait()
++    history = run.engine.history[run.engine.parity]
++    run.frame(1, 4)
++    uncommitted = model.process_frame(run.frames[1], model.config_from_registers(run.registers), 4, history, True)
++    if run.profiles[-1].beats == uncommitted.beats:
++        raise RuntimeError("ranking: the uncommitted reference does not change the profile")
++    run.wait_output()
++    run.idle(1000)
++    run.ring_read(0x03)
++    run.ring_read(0x19)
++    run.ring_wait()
++    run.end()
++    return run
++
++
  RUNS = (run_workload, run_reset_pixel_odd, run_reset_pixel_even, run_reset_ring, run_malformed,
 -        run_backpressure, run_commits, run_corners, run_ring)
-+        run_backpressure, run_commits, run_corners, run_ring, run_conflict)
++        run_backpressure, run_commits, run_corners, run_ring, run_conflict, run_ranking)
  
  
  def main():

@@ -124,18 +124,51 @@ Function and equivalence
 ------------------------
 
 The patched copy's model tests pass (13), and its cases match release 1.0's except in bit 55
-(``scripts/compare_cases.py``: every frame and script file identical, 28,527 beats with the flag set,
-1,656 of them in the new ``conflict`` run). Sign-off's bench ran all 10 runs on the patched RTL, and
-gatesim ran them on the patched synthesized netlist and on the ECO netlist (20 of 20). Sign-off's
+(``scripts/compare_cases.py``: every frame and script file identical, rows only appended, 28,527 beats
+with the flag set, 1,656 of them in the new ``conflict`` run). Sign-off's bench ran all 10 runs on the
+patched RTL, and gatesim ran them on the patched synthesized netlist and on the ECO netlist (20 of 20).
+The ``ranking`` run, described below, was added to the patch after this sign-off; it changes no RTL,
+so the layout and the views stay as they are, and ``--only lock,design,bench,faults`` then passed with
+all 11 runs.
+Sign-off's
 equiv proved the ECO netlist equal to the patched synthesized netlist (all 9,998 registers, 89
 outputs, 606 memory inputs), and its rtl check compared it with the patched RTL, with 183 of 30,689
 points resting on random runs. ``make eco_equiv`` proved the ECO netlist equal to the patched RTL
 with the equivalence checker (``EQUIVALENT``, with ``scan_en`` held at 0 and the scan outputs left out).
 
 Mutants were drawn on the patched design: the default draw caught 29 of 30 and 19 of 20, with the two
-survivors of release 1.0. None of its mutants, nor any of two further draws (seeds 2 and 3, made for a
-review), fell on the new logic. The seed-2 draw caught 25 of 30, under the bar of 26, and the two
-draws left 11 survivors in logic of release 1.0; they are listed below.
+survivors of release 1.0. None of its mutants, nor any of two further draws made for a review (seeds 2
+and 3), fell on the new logic, so four faults on it are planted by the ECO's configuration, each of
+which must fail the bench: the boundary at 16 x FUSE_TOL taken with >=, the conf1 term dropped, the
+incoming configuration's FUSE_TOL in place of the profile's copy, and ``m_axis_tdata[55]`` reloaded while
+a beat is offered. ``--only faults,bench`` caught all four (workload, corners, backpressure and workload).
+
+The review draws first left 11 survivors, all in logic of release 1.0, and seed 2 caught only 25 of 30,
+under the bar of 26. Five of them can change an output, and release 1.1's bench got a run for them,
+``ranking``: a group carried across a beat boundary against an equal copy later in the row, a fourth
+list entry whose crossing sum reaches bit 14, ties between a four-group comb and a later line, faint
+lines behind the comb, and a reference register written without COMMIT. On the final patch seed 2
+catches 28 of 30 and 20 of 20, seed 3 27 of 30 and 19 of 20, and the default draw is unchanged. The
+other six cannot change an output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no output can show it
+   * - ``sorted_width[30]`` stuck at 1, ``group_width`` bit 7 inverted
+     - widths only reach slot-word bits 33:26, which the backtrack never reads
+   * - ``!backtrack_busy`` stuck at 1 (``profile_rows_written``)
+     - frame ends are at least 65,536 cycles apart and a backtrack lasts about 2,600, so the two never
+       meet (the bench's ``frame_overlap`` assertion states the same)
+   * - line-buffer ``read_enable`` stuck at 1
+     - the extra reads only refill the read register, which the next real read overwrites before use
+   * - ``carry_count`` reset stuck at 0
+     - it is read only for a carried group, and the first beat after reset loads it before any carry
+   * - ``flush_tag`` on ``frame_complete`` stuck at 1
+     - it tags only point 1023, and the path-cost unit takes the frame tag from point 0
+
+These reasons were worked from the RTL, not proved by a tool.
 
 Scan and four-state
 -------------------
@@ -174,12 +207,8 @@ Not run or open
 ---------------
 
 - The repair branch of ``eco/finish.tcl`` was not exercised: nothing missed.
-- No draw put a mutant on the new logic. Its faults are covered by the ``conflict`` run as described
-  in the specification; the boundary, both confidences, the profile's own tolerance and the held beat
-  each have their own stimulus.
-- Review draws on the patched design, not part of the sign-off: seed 2 caught 25 of 30 (bar 26) and
-  seed 3 passed the bars; together they left 11 survivors in release 1.0's logic (group tracker,
-  candidate sorter, top-K list, backtrack, line-buffer read enable, configuration load, row smoother).
+- No draw put a mutant on the new logic; the four planted faults stand in for it.
+- Six survivors of the review draws remain, unreachable by the reasons above, which no tool has proved.
 - The four-state probe used seed 1 with ``scan_en`` 0 and ``m_axis_tready`` 1, zero-delay models and RVT
   models for LVT and SLVT cells; glitches between samples in the first 60 ns were not examined.
 - The memories keep their typical-only views; hold at their pins and the drop are estimates.

@@ -66,6 +66,23 @@ max = 0
 figure = "nets_rerouted"
 max = 260
 
+# planted faults on the fusion-conflict flag, which no mutant draw reached; each must fail the bench
+[[fault]]
+patch = "tests/cases/fault_eco_boundary.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_eco_confidence.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_eco_tolerance_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_eco_flag_held.patch"
+fails = "bench"
+
 # resets arrive asynchronously and pass through reset_sync in their own domain
 [[crossing]]
 scheme = "reset"

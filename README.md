@@ -16,40 +16,52 @@ The picture is the routed layout of release 1.0: the six 2048x39 memories along 
 logic in the L above and west of them, the two line buffers in a step above the west end of the memory
 row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of run R02.
 
-**Status: signed off, release 1.0 at commit f3b33b9.** A clean checkout of that commit ran `make signoff
-SIGNOFF_FLAGS=--release` from an empty build folder in 38 minutes and gave `SIGNOFF PASS` (30 checks
-passed in the `func` and `shift` modes at SS, TT and FF, the record check against `runs/signoff.csv`
-and the rebuilt check of the committed views among them, nothing open), and every own check passed: the
-three rule figures are zero, the clock tree is within its limits, all 16 scan chains shift, and no
-control output is unknown after reset (`runs/r12_release.rst`). Its layout is byte-for-byte that of run
-R11 (`runs/r11_signoff_record.rst`), which renewed `runs/signoff.csv`. The RTL is frozen at commit
-81e3369 and the outline at core 203.202 x 243.810 um. Figures that involve the memories rest on their
-typical-only timing views and stated powers, so they are estimates.
+**Status: signed off. Release 1.0 is commit f3b33b9; release 1.1 adds the fusion-conflict flag as an
+ECO on release 1.0's routed database.**
+
+Release 1.0: a clean checkout of f3b33b9 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build
+folder in 38 minutes and gave `SIGNOFF PASS` (30 checks passed in the `func` and `shift` modes at SS, TT
+and FF, the record check against `runs/signoff.csv` and the rebuilt check of the committed views among
+them, nothing open), and every own check passed: the three rule figures are zero, the clock tree is
+within its limits, all 16 scan chains shift, and no control output is unknown after reset
+(`runs/r12_release.rst`). Its layout is byte-for-byte that of run R11 (`runs/r11_signoff_record.rst`),
+which renewed `runs/signoff.csv`. The RTL is frozen at commit 81e3369 and the outline at core 203.202 x
+243.810 um.
+
+Release 1.1: `m_axis_tdata[55]` marks the points where both wavelengths gave a height and the two
+disagree by more than the fusion tolerance. The change is the patch `eco/release_1_1.patch`, applied by
+make to a copy of the tree, and the ECO copies the changed registers' cones into release 1.0's routed
+database: 116 cells added, 1 removed, none moved, 248 nets routed again. Its own sign-off configuration,
+`signoff/height_engine_1_1.toml`, gave `SIGNOFF PASS` with 30 checks passed, the frozen check against
+release 1.0's final DEF among them (`runs/r13_release_1_1_eco.rst`).
+
+Figures that involve the memories rest on their typical-only timing views and stated powers, so they are
+estimates.
 
 ## Targets and results
 
-| target | specification | measured | source |
-| --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11 |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11 |
-| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | sign-off R11 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | sign-off R11 |
-| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | sign-off R11 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | `make clock_figures`, R11 |
-| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | R05, R09 |
-| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | sign-off goal and `make utilization`, R11 |
-| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | `scripts/check_floorplan.py` in CI |
-| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | sign-off R11 (routing) |
-| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | `make route_global`, R10 |
-| SLVT share | at most 28% of instances | 2.77% | `make vt-mix` on the routed DEF, R11 |
-| trunk wire outside M5 to M7 | 0 | 0 | `make rule_figures`, R11 |
-| padding violations | 0 | 0 | `make rule_figures`, R11 |
-| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | `make rule_figures`, `make lef`, R11 |
-| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | sign-off R11 |
-| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | `make scan-shift` on the routed netlist, R11 |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | `make four-state`, R11 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R03, R11 |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | R11 |
+| target | specification | release 1.0 | release 1.1 | source |
+| --- | --- | --- | --- | --- |
+| throughput | 65,536 cycles per profile | 65,536 | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | sign-off R11, R13 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | sign-off R11, R13 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | sign-off R11, R13 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | `make clock_figures`, R11; `make eco_layout_checks`, R13 |
+| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | R05, R09, R13 |
+| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | sign-off goal and `make utilization`, R11; R13 |
+| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | `scripts/check_floorplan.py` in CI; R13 |
+| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | sign-off R11, R13 (routing) |
+| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | `make route_global`, R10; R13 |
+| SLVT share | at most 28% of instances | 2.77% | 2.77% | `make vt-mix` on the routed DEF, R11, R13 |
+| trunk wire outside M5 to M7 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13 |
+| padding violations | 0 | 0 | 0 | the same |
+| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | the same, and `make lef` |
+| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | sign-off R11, R13 |
+| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | `make four-state`, R11; R13 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | R03, R11, R13 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13 |
 
 Figures come from the runs recorded in `runs/`; each record names its commit. The requirements planned
 about 50,000 standard cells; at K = 5, the top of the accepted range, the block has 40,031, of which
@@ -68,6 +80,27 @@ copies the abstract and the timing models into `views/`. `doc/integration.rst` i
 team: pins, clocks at each corner, budgets, resets, the supply grid and drop, the reserved tracks and the
 use of the timing models.
 
+## Release 1.1
+
+Release 1.1 adds the fusion-conflict flag on `m_axis_tdata[55]`; every other bit and the timing of every
+beat are those of release 1.0. Release 1.0's RTL, memory models, testbench, model, constraints and
+layout flow are unchanged, and `make signoff` still rebuilds its layout. The change is made in two parts:
+
+- `eco/release_1_1.patch` holds the RTL, model, case generator, model tests and bench run list of
+  release 1.1. `make eco_tree` applies it to a copy in `build/release_1_1/tree/`, writes the copy's
+  cases with its own generator and the copy's design description for sign-off; `make eco_test` runs the
+  copy's model tests and holds its cases to release 1.0's but for bit 55 (`scripts/compare_cases.py`).
+- The ECO runs on release 1.0's routed database: `make eco_synth` synthesizes the copy, `make eco_cone`
+  finds the changed registers and their cones (`eco/cone.py`), `make eco_layout` copies the cones in,
+  legalizes the new cells with every existing cell held, clocks and stitches the new flip-flops and
+  routes the changed nets (`eco/layout.tcl`), and `make eco_finish` times the extracted wires, repairs
+  what misses and runs the final checks (`eco/finish.tcl`). `make eco_gds`, `make eco_views`, `make
+  eco_layout_checks`, `make eco_equiv` and `make eco_signoff` follow, and `make eco_release_views` copies
+  the abstract and timing models into `views/release_1_1/`.
+
+`doc/integration.rst` lists what changes for the chip team, and `doc/layout_release_1_1_eco.png` shows
+the ECO's cells (green) and new flip-flops (yellow) among the cells of release 1.0.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -80,9 +113,10 @@ use of the timing models.
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
 | `flow/` | one layout script per stage, settings by stage, view scripts |
 | `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks) and the hold-cell counts |
-| `views/` | the LEF abstract and Liberty models of the release, generated by `make release_views` |
+| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/`, of release 1.1 (`make eco_release_views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.0 and release 1.1, and the locked limits |
+| `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include |
 | `doc/` | specification, interface, integration notes and the design review, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -90,8 +124,9 @@ use of the timing models.
 
 The test command is `bash .ci/run`, which runs `make ci`: the model tests, `signoff run
 signoff/height_engine.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the
-equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the
-floorplan check.
+equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the
+floorplan check, and for release 1.1 the patched copy's model tests and case comparison with `signoff run
+signoff/height_engine_1_1.toml --only lock,design,bench,coverage` (`make eco_check`).
 
 The project needs the installed tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3
 with NumPy and pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
@@ -104,7 +139,9 @@ unchanged. Each stage reruns only when the content of its inputs changes. `make 
 netlists, SPEF, SDC) described in `doc/integration.rst`. `make signoff` builds everything from the build
 folder, runs the whole sign-off and the project's own checks (scan shift, four-state, Vt mix,
 utilization, rule and clock figures, clock figures at each corner, the LEF track check), and fails if
-any of them fails. `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets the sign-off
+any of them fails. It then builds release 1.1 on that database and runs its sign-off and its own checks
+(scan shift through the ECO netlist, four-state on the patched RTL and the ECO netlist, Vt mix, rule and
+clock figures, the equivalence proof of the ECO netlist against the patched RTL). `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets the sign-off
 command's jobs apart from the layout's pinned `THREADS`.
 
 ## Open items
@@ -118,3 +155,10 @@ command's jobs apart from the layout's pinned `THREADS`.
   margin on the flow's extraction left that much at sign-off.
 - Global routing still needs three congestion rounds over the western line buffer before it reaches no
   overflow (R10).
+- Release 1.1: no mutant draw put a mutant on the new logic, so four planted faults on the flag stand in
+  (each fails the bench). Two review draws on the patched design left six survivors in release 1.0's
+  logic that no input can expose, by reasons worked from the RTL and not proved (R13).
+- Release 1.1: the ECO's repair step was not exercised, since the routed ECO database missed nothing.
+- The gate-level four-state run prints its pixel signature as `xxxxxxxx` on both releases' netlists:
+  `scan_out[15]` is unknown until the third ring clock edge with reset held, and the bench folds
+  `scan_out` into that signature. No output is unknown after reset (R13).

@@ -228,8 +228,9 @@ memory pins are therefore estimates, as are the power and the static drop.
 Release 1.1
 -----------
 
-Release 1.1 sets ``m_axis_tdata[55]`` as the fusion-conflict flag (see the interface reference). It was
-made as an ECO on the routed database of release 1.0, and its sign-off (run R13) found the outline, the
+Release 1.1 (commit ae2c2db) sets ``m_axis_tdata[55]`` as the fusion-conflict flag (see the interface
+reference). It was made as an ECO on the routed database of release 1.0, and its sign-off (runs R13
+and R14) found the outline, the
 pins and their order, the ports and the place of every cell of release 1.0 unchanged. The block is
 therefore a drop-in replacement: the top's floorplan, grid, pin access and routing over the block stay
 as they are. Its views are committed in ``views/release_1_1/`` beside those of release 1.0, and ``make

@@ -134,3 +134,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,358 (6,568 cells, 20,790 macros)
      - r13_release_1_1_eco.rst
+   * - R14
+     - releases 1.0 and 1.1: clean checkout, make signoff --release, SIGNOFF PASS for both
+     - +94.3
+     - 0
+     - +3.3 (FF)
+     - 0 (release 1.0)
+     - 0
+     - 27,358 (6,568 cells, 20,790 macros)
+     - r14_release_clean_run.rst

@@ -11,7 +11,7 @@ verdict::
 
 That run wrote the rows of ``height_engine_1_1`` into ``runs/signoff.csv``. It took 38.5 minutes with
 8 sign-off jobs; the ECO itself, from the patched copy to the routed and checked database, takes under
-two minutes.
+two minutes. Run R14 repeated both sign-offs from a clean checkout.
 
 The cone
 --------
@@ -130,18 +130,19 @@ patched RTL, and gatesim ran them on the patched synthesized netlist and on the 
 The ``ranking`` run, described below, was added to the patch after this sign-off; it changes no RTL,
 so the layout and the views stay as they are, and ``--only lock,design,bench,faults`` then passed with
 all 11 runs.
-Sign-off's
-equiv proved the ECO netlist equal to the patched synthesized netlist (all 9,998 registers, 89
+
+Sign-off's equiv proved the ECO netlist equal to the patched synthesized netlist (all 9,998 registers, 89
 outputs, 606 memory inputs), and its rtl check compared it with the patched RTL, with 183 of 30,689
-points resting on random runs. ``make eco_equiv`` proved the ECO netlist equal to the patched RTL
-with the equivalence checker (``EQUIVALENT``, with ``scan_en`` held at 0 and the scan outputs left out).
+points resting on random runs. ``make eco_equiv`` proved the ECO netlist equal to the
+patched RTL with the equivalence checker (``EQUIVALENT``, with ``scan_en`` held at 0 and the scan outputs left out).
 
 Mutants were drawn on the patched design: the default draw caught 29 of 30 and 19 of 20, with the two
 survivors of release 1.0. None of its mutants, nor any of two further draws made for a review (seeds 2
 and 3), fell on the new logic, so four faults on it are planted by the ECO's configuration, each of
 which must fail the bench: the boundary at 16 x FUSE_TOL taken with >=, the conf1 term dropped, the
 incoming configuration's FUSE_TOL in place of the profile's copy, and ``m_axis_tdata[55]`` reloaded while
-a beat is offered. ``--only faults,bench`` caught all four (workload, corners, backpressure and workload).
+a beat is offered. ``--only lock,design,bench,faults`` caught all four, in the workload, corners,
+backpressure and workload runs.
 
 The review draws first left 11 survivors, all in logic of release 1.0, and seed 2 caught only 25 of 30,
 under the bar of 26. Five of them can change an output, and release 1.1's bench got a run for them,

@@ -16,8 +16,12 @@ The picture is the routed layout of release 1.0: the six 2048x39 memories along 
 logic in the L above and west of them, the two line buffers in a step above the west end of the memory
 row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of run R02.
 
-**Status: signed off. Release 1.0 is commit f3b33b9; release 1.1 adds the fusion-conflict flag as an
-ECO on release 1.0's routed database.**
+**Status: signed off. Release 1.0 is commit f3b33b9, and release 1.1, which adds the fusion-conflict
+flag as an ECO on release 1.0's routed database, is commit ae2c2db.** A clean checkout of ae2c2db ran
+`make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 70 minutes: `SIGNOFF PASS
+height_engine: 30 passed` for release 1.0, whose final DEF is byte-identical to R12's, `SIGNOFF PASS
+height_engine_1_1: 32 passed` for release 1.1, and "make signoff: every step passed"
+(`runs/r14_release_clean_run.rst`).
 
 Release 1.0: a clean checkout of f3b33b9 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build
 folder in 38 minutes and gave `SIGNOFF PASS` (30 checks passed in the `func` and `shift` modes at SS, TT

@@ -162,3 +162,12 @@ On the clean placed DEF it passes. Two broken inputs, each exit 1:
 
 A whole CI run on a fresh clone of the release documents (commit f493e5d, empty home folder) passed in
 10 minutes 19 seconds of wall time.
+
+With release 1.1, CI also builds the patched copy, runs its model tests and the case comparison, and
+runs sign-off's lock, design, bench and coverage checks on it (``make eco_check``). A whole CI run on a
+fresh clone of commit 714110d, with an empty home folder, passed in 12 minutes 21 seconds of wall time.
+The case comparison, ``scripts/compare_cases.py``, was seen to fail on doctored copies of the cases:
+exit 1 for a flipped bit 54 in a ``commits`` expect line (``DIFFERENCE commits.expect.hex:101: bits
+[54] changed outside the allowed tdata bits``), for a changed script, a missing file, an edited rather
+than appended ``rows.hex`` and a changed tuser bit, and exit 2 for an unparsable line, a missing folder
+and ``--bits 64``.

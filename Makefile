@@ -97,6 +97,7 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/back_end.mk
 include eco/eco.mk
+include eco/power.mk
 
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
 # own checks; every step runs, and the target fails at the end if any of them failed
@@ -113,6 +114,9 @@ signoff: gds
 	$(MAKE) --no-print-directory vt-mix VT_LAYOUT=$(FINAL_DEF) || failed="$$failed vt-mix"; \
 	$(MAKE) --no-print-directory utilization || failed="$$failed utilization"; \
 	for step in eco_test eco_gds eco_views eco_layout_checks eco_equiv eco_signoff; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in power_gds power_views power_layout_checks power_equiv power_signoff power_memory_hold; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

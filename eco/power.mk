@@ -11,7 +11,7 @@ POWER_GDS = $(POWER_DIR)/finish/$(DESIGN).gds
 POWER_VIEWS = $(POWER_DIR)/views
 POWER_RELEASE_VIEWS = views/release_1_2
 POWER_SCRIPTS = eco/power_common.tcl flow/settings.tcl $(FUNC_SDC)
-MEMORY_HOLD_MARGIN = 12
+MEMORY_HOLD_MARGIN = 20
 
 .PHONY: power_analysis power_report power_layout power_finish power_gds power_views power_release_views \
   power_layout_checks power_equiv power_signoff power_memory_hold power_compare power_picture

@@ -100,11 +100,11 @@ proc end_slacks {check scene} {
 }
 
 # Release 1.2 margins, derived in the power analysis's run record. The setup guard covers what the flow's
-# extraction read above sign-off's; the memory inputs' hold target at FF is the 12 ps margin for their
+# extraction read above sign-off's. The memory inputs' hold target at FF is the 20 ps margin for their
 # typical-only views plus the 6 ps by which the flow read those pins above sign-off.
 set setup_guard 10.0
-set memory_hold_margin 12.0
-set memory_hold_target 18.0
+set memory_hold_margin 20.0
+set memory_hold_target 26.0
 set memory_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc plain_name {name} {

@@ -86,7 +86,14 @@ if {$setup < $setup_guard || $hold_slow < $hold_margin_eco || $other < $hold_mar
     }
   }
   set_clock_uncertainty -hold [expr {$memory_hold_target - $hold_margin_eco + 10}] $memory_clock_pins
-  remove_fillers
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+      lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
   source $::env(ECO_REPAIR)
   eco_repair $rules $setup_guard $hold_margin_eco
   set added 0
@@ -101,6 +108,39 @@ if {$setup < $setup_guard || $hold_slow < $hold_margin_eco || $other < $hold_mar
   }
   puts "power: repair added $added cells and resized $resized"
   unset_clock_uncertainty -hold $memory_clock_pins
+
+  # fillers back where no new or resized cell stands, then the gaps filled anew
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed_insts $inst
+    }
+  }
+  set kept_fillers 0
+  foreach entry $fillers {
+    lassign $entry name master x y orient
+    set filler [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    set box [$filler getBBox]
+    set overlaps 0
+    foreach other_inst $changed_insts {
+      set other [$other_inst getBBox]
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax]
+          && [$other yMin] < [$box yMax]} {
+        set overlaps 1
+        break
+      }
+    }
+    if {$overlaps} {
+      odb::dbInst_destroy $filler
+    } else {
+      $filler setPlacementStatus PLACED
+      incr kept_fillers
+    }
+  }
+  puts "power: [expr {[llength $fillers] - $kept_fillers}] fillers gave way to repair cells"
   filler_placement -prefix ${prefix}_REPAIR_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   write_db $output_db

@@ -71,19 +71,46 @@ foreach entry $candidates {
 }
 puts "power: [dict size $swapped] cells swapped to RVT"
 
-# Paths under a margin give back their swaps, and what is left is timed again, until none is left.
-proc give_back {path_ends} {
+# A path under the setup guard gives back its end flip-flop's swap, else its start flip-flop's, since a
+# flip-flop's swap costs most (26 ps more setup time at SS), and only then its gates' swaps.
+proc instance_of {pin_name} {
+  set name [plain_name $pin_name]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+proc undo_swap {name} {
   global swapped
+  if {![dict exists $swapped $name]} {
+    return 0
+  }
+  lassign [dict get $swapped $name] inst master
+  $inst swapMaster $master
+  dict unset swapped $name
+  return 1
+}
+
+proc give_back_setup {path_ends} {
   set count 0
   foreach path_end $path_ends {
-    foreach name [path_instances $path_end] {
-      if {[dict exists $swapped $name]} {
-        lassign [dict get $swapped $name] inst master
-        $inst swapMaster $master
-        dict unset swapped $name
-        incr count
-      }
+    set end [instance_of [get_full_name [get_property $path_end endpoint]]]
+    set start [instance_of [get_full_name [get_property $path_end startpoint]]]
+    if {[undo_swap $end] || [undo_swap $start]} {
+      incr count
+      continue
     }
+    foreach name [path_instances $path_end] {
+      incr count [undo_swap $name]
+    }
+  }
+  return $count
+}
+
+# A hold miss gives back only its end flip-flop's swap, whose hold time grew. Slower gates only help hold, so
+# a miss that the swaps did not cause is left to the repair on extracted wires.
+proc give_back_hold {path_ends} {
+  set count 0
+  foreach path_end $path_ends {
+    incr count [undo_swap [instance_of [get_full_name [get_property $path_end endpoint]]]]
   }
   return $count
 }
@@ -143,42 +170,41 @@ proc limit_drivers {} {
 }
 
 proc give_back_drivers {names} {
-  global swapped
   set count 0
   foreach name $names {
-    if {[dict exists $swapped $name]} {
-      lassign [dict get $swapped $name] inst master
-      $inst swapMaster $master
-      dict unset swapped $name
-      incr count
-    }
+    incr count [undo_swap $name]
   }
   return $count
 }
 
 proc settle {when} {
-  for {set round 1} {$round <= 20} {incr round} {
+  for {set round 1} {$round <= 40} {incr round} {
     set setup [setup_misses]
     set hold [hold_misses]
     set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    if {![llength $setup] && ![llength $hold] && $limits eq {0 0}} {
-      puts "power: $when: settled after [expr {$round - 1}] rounds"
-      return
-    }
-    set count [give_back [concat $setup $hold]]
+    set count [expr {[give_back_setup $setup] + [give_back_hold $hold]}]
     if {$limits ne {0 0}} {
       incr count [give_back_drivers [limit_drivers]]
     }
+    if {$count == 0} {
+      break
+    }
     puts "power: $when round $round: [llength $setup] setup and [llength $hold] hold ends under their margins,\
       [join $limits { slew and }] capacitance misses, $count swaps given back"
-    if {$count == 0} {
-      foreach path_end [concat $setup $hold] {
-        puts "power:   [get_full_name [get_property $path_end endpoint]] [format %.2f [get_property $path_end slack]] ps"
-      }
-      error "power: ends under their margins that no swap reaches"
-    }
   }
-  error "power: $when: no settled state after 20 rounds"
+  if {$count} {
+    error "power: $when: no settled state after 40 rounds"
+  }
+  if {[llength $setup] || $limits ne {0 0}} {
+    foreach path_end $setup {
+      puts "power:   [get_full_name [get_property $path_end endpoint]] [format %.2f [get_property $path_end slack]] ps"
+    }
+    error "power: $when: setup or limit misses that no swap reaches"
+  }
+  puts "power: $when: settled after [expr {$round - 1}] rounds, [llength $hold] hold ends left to the repair"
+  foreach path_end $hold {
+    puts "power:   hold [get_full_name [get_property $path_end endpoint]] [format %.2f [get_property $path_end slack]] ps"
+  }
 }
 
 set memory_pin_names [dict create]
@@ -188,6 +214,26 @@ foreach pin $memory_pins {
 settle "swaps"
 puts "power: [dict size $swapped] swaps kept"
 print_corner_slacks "after the swaps"
+
+# The clock network's cells change threshold in place, so the tree keeps its cells, places and wires. Its
+# insertion grows, and what that does to skew, hold and the ports is timed like any swap.
+set clock_swaps 0
+dict for {name inst} $clock_insts {
+  set master [$inst getMaster]
+  if {[cell_flavour [$master getName]] ni {L SL}} {
+    continue
+  }
+  set twin [$db findMaster [regsub {_(L|SL)$} [$master getName] _R]]
+  if {$twin ne "NULL"} {
+    dict set swapped [plain_name $name] [list $inst $master]
+    $inst swapMaster $twin
+    incr clock_swaps
+  }
+}
+puts "power: $clock_swaps clock network cells swapped to RVT"
+settle "clock network"
+puts "power: [dict size $swapped] swaps kept"
+print_corner_slacks "after the clock network's swaps"
 
 # hold cells at the memory inputs
 set fillers {}

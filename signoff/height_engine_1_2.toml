@@ -45,14 +45,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after the first global placement; release 1.1's new flip-flops joined the nearest chain"
 
-# Release 1.1's routed database is the start. Cells change threshold in place, and only the hold cells at
-# the memory inputs are new.
+# Release 1.1's routed database is the start. Cells change threshold in place, and only hold cells are new.
 [frozen]
 start = "$build/release_1_1/finish/height_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["clkbuf_*", "memory_clock*", "backtrack.backtrack_gate.gate", "path_cost.cost_gate.gate", "ring.bank_gate.gate", "smoother.line_gate.gate", "stream.output_gate.gate"]
+reason = "the clock network's 301 cells (288 tree buffers, 8 memory clock buffers and 5 clock gates) are swapped from LVT and SLVT to their RVT twins in place: each keeps its place, orientation, input net and sinks, and the tree its wires; insertion and skew at SS are held to their limits by make power_layout_checks"
 
-# Goals from the plan: the standard-cell power estimated from the swaps that the flow's timing allows, the
-# setup guard at every corner, and the counts of the swap selection and of the hold cells.
+# Goals: the standard-cell power of at least 5% below release 1.1's 17.64 mW, the setup guard at every
+# corner, and, from the plan, the 19,875 swaps that the flow's timing keeps, the 83 hold cells at the memory
+# inputs with room for the repair's own, and the 163 nets routed again with room for the repair's.
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
@@ -72,11 +74,11 @@ min = 0.010
 
 [[goal]]
 figure = "cells_resized"
-max = 19300
+max = 19875
 
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 95
 
 [[goal]]
 figure = "cells_moved"
@@ -84,7 +86,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 200
 
 # resets arrive asynchronously and pass through reset_sync in their own domain
 [[crossing]]

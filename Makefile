@@ -116,7 +116,7 @@ signoff: gds
 	for step in eco_test eco_gds eco_views eco_layout_checks eco_equiv eco_signoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for step in power_gds power_views power_layout_checks power_equiv power_signoff power_memory_hold; do \
+	for step in power_gds power_views power_layout_checks power_equiv power_signoff power_memory_hold power_compare; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

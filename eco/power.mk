@@ -120,3 +120,10 @@ power_compare: $(POWER_DIR)/analysis/cells.tsv eco/power_analysis.py
 	  --cells $(POWER_DIR)/analysis/cells.tsv --ends $(POWER_DIR)/analysis/ends.tsv \
 	  --signoff-timing $(ECO_DIR)/signoff/timing/func --liberty-dir $(PLATFORM)/lib/NLDM \
 	  --output $(POWER_DIR)/analysis/compare.rst
+
+# the whole block, with the hold cells at the memory inputs highlighted, for the documents
+power_picture: $(POWER_DEF) eco/power_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POWER_DEF) PICTURE_PNG=$(POWER_DIR)/finish/hold_cells_full.png \
+	  ECO_PREFIX=$(POWER_PREFIX) openroad -gui -no_init -no_splash -exit eco/power_picture.tcl \
+	  > $(POWER_DIR)/finish/picture.log 2>&1 || { tail -20 $(POWER_DIR)/finish/picture.log; exit 1; }
+	python3 scripts/shrink_png.py $(POWER_DIR)/finish/hold_cells_full.png $(POWER_DIR)/finish/hold_cells.png --factor 2

@@ -44,28 +44,29 @@ estimates.
 
 ## Targets and results
 
-| target | specification | release 1.0 | release 1.1 | source |
-| --- | --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13 |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13 |
-| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | sign-off R11, R13 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | sign-off R11, R13 |
-| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | sign-off R11, R13 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | `make clock_figures`, R11; `make eco_layout_checks`, R13 |
-| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | R05, R09, R13 |
-| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | sign-off goal and `make utilization`, R11; R13 |
-| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | `scripts/check_floorplan.py` in CI; R13 |
-| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | sign-off R11, R13 (routing) |
-| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | `make route_global`, R10; R13 |
-| SLVT share | at most 28% of instances | 2.77% | 2.77% | `make vt-mix` on the routed DEF, R11, R13 |
-| trunk wire outside M5 to M7 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13 |
-| padding violations | 0 | 0 | 0 | the same |
-| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | the same, and `make lef` |
-| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | sign-off R11, R13 |
-| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13 |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | `make four-state`, R11; R13 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | R03, R11, R13 |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | source |
+| --- | --- | --- | --- | --- | --- |
+| throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.3 TT, +296.3 FF (goal: at least +10 ps at each) | sign-off R11, R13; R16 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +11.3 ps SS, +4.7 ps FF at a flip-flop; memory inputs +22.3 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | sign-off R11, R13; R16 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 254.0 ps, 27.0 ps over 9,764 sinks (clock network swapped to RVT) | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16 |
+| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,235 routed (89 hold cells added, 19,875 swapped to RVT, none moved) | R05, R09, R13; R16 |
+| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | sign-off goal and `make utilization`, R11; R13; R16 |
+| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | `scripts/check_floorplan.py` in CI; R13; R16 |
+| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | sign-off R11, R13 (routing); R16 |
+| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 163 nets, and the repair's | `make route_global`, R10; R13; R16 |
+| SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | `make vt-mix` on the routed DEF, R11, R13; R16 |
+| trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16 |
+| padding violations | 0 | 0 | 0 | 0 | the same |
+| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | 0; the abstract equals release 1.1's | the same, and `make lef` |
+| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | sign-off R11, R13; R16 |
+| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | `make four-state`, R11; R13; R16 |
+| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.860 mW, 4.45% below (goal missed, on the pending list) | sign-off R14, R16 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | R03, R11, R13; R16 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16 |
 
 Figures come from the runs recorded in `runs/`; each record names its commit. The requirements planned
 about 50,000 standard cells; at K = 5, the top of the accepted range, the block has 40,031, of which
@@ -105,6 +106,27 @@ layout flow are unchanged, and `make signoff` still rebuilds its layout. The cha
 `doc/integration.rst` lists what changes for the chip team, and `doc/layout_release_1_1_eco.png` shows
 the ECO's cells (green) and new flip-flops (yellow) among the cells of release 1.0.
 
+## Release 1.2
+
+Release 1.2 recovers standard-cell power on release 1.1's routed database, with its function, outline,
+pins and cell places. `make power_analysis` times release 1.1 cell by cell and end by end on the flow's
+extraction, and `make power_report` (`eco/power_analysis.py`) joins that with release 1.1's sign-off
+power and timing (`runs/r15_power_analysis.rst`). The ECO (`eco/power_layout.tcl`, `make power_layout`)
+swaps every LVT and SLVT cell to its RVT twin in place, the clock network's included, and gives swaps
+back along the paths that would fall under the 10 ps setup guard at any corner, break a slew or
+capacitance limit, or lose hold. It then puts hold cells at the memory inputs whose hold at FF is under
+26 ps in the flow, for a margin of 20 ps at sign-off over their typical-only views, and routes the
+changed nets. `make power_finish` (`eco/power_finish.tcl`) times the extracted wires and repairs what
+misses. `make power_gds`, `make power_views`, `make power_layout_checks`, `make power_equiv`, `make
+power_signoff` and `make power_memory_hold` follow, and `make power_release_views` copies the abstract and
+timing models into `views/release_1_2/`. Its sign-off configuration is `signoff/height_engine_1_2.toml`.
+
+The standard cells draw 16.860 mW against release 1.1's 17.645 mW at TT on the workload, 4.45% less. The
+5% goal (16.76 mW) was missed in three attempts and stands on `signoff/pending`: a flip-flop draws only
+7% less as RVT, and the clock network's switching does not change with a swap (`runs/r16_release_1_2_power.rst`).
+`doc/integration.rst` lists what changes for the chip team, chiefly the later clock, and
+`doc/layout_release_1_2_hold_cells.png` shows the new hold cells (green) at the memories' pins.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -116,11 +138,11 @@ the ECO's cells (green) and new flip-flops (yellow) among the cells of release 1
 | `tests/` | model tests, generated bench cases (`tests/cases/`), scan-shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
 | `flow/` | one layout script per stage, settings by stage, view scripts |
-| `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks) and the hold-cell counts |
-| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/`, of release 1.1 (`make eco_release_views`) |
+| `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks, memory-input hold) and the hold-cell counts |
+| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/` and `views/release_1_2/`, of releases 1.1 and 1.2 (`make eco_release_views`, `make power_release_views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of release 1.0 and release 1.1, and the locked limits |
-| `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits and the pending list |
+| `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include; release 1.2: the power analysis, the swap and hold-cell ECO, its finish and its make include |
 | `doc/` | specification, interface, integration notes and the design review, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
 

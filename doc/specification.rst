@@ -652,3 +652,16 @@ load is removed, and only the changed nets are routed again. The ECO has its
 own sign-off configuration, signoff/height_engine_1_1.toml, with the same
 limits, a frozen table that starts from release 1.0's final DEF, and goals set
 from the planned cone (116 cells, no cell moved, at most 260 nets routed again).
+
+Release 1.2 has release 1.1's function and recovers standard-cell power on
+release 1.1's routed database. Cells change threshold voltage in place, LVT and
+SLVT to RVT, where setup keeps a guard of 10 ps at SS, TT and FF on the flow's
+extraction, no slew or capacitance limit is broken and hold keeps its margin.
+The clock network's cells change with them, so the tree keeps its cells, places
+and wires and its insertion stays within 350 ps and its skew within 80 ps at
+SS. The memory inputs get hold cells until their hold at FF is at least 20 ps
+at sign-off, which covers their typical-only timing views, and every other end
+keeps the flow's 5 ps margin. The standard-cell power goal is 16.76 mW at TT on
+the workload, 5% below release 1.1. The ECO's sign-off configuration,
+signoff/height_engine_1_2.toml, proves the netlist against release 1.1's
+synthesis and holds a frozen table from release 1.1's final DEF.

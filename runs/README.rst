@@ -143,3 +143,21 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,358 (6,568 cells, 20,790 macros)
      - r14_release_clean_run.rst
+   * - R15
+     - release 1.2: power and slack analysis of release 1.1
+     - +86.0 (flow)
+     - 0
+     - +5.2 (FF, flow)
+     - n/a
+     - n/a
+     - n/a
+     - r15_power_analysis.rst
+   * - R16
+     - release 1.2: threshold swaps and memory-input hold cells on release 1.1, make power_signoff --record; every check but the 5% power goal passed (16.860 mW)
+     - +17.9
+     - 0
+     - +4.7 (FF)
+     - not printed by the incremental route
+     - 0
+     - 27,363 (6,573 cells, 20,790 macros)
+     - r16_release_1_2_power.rst

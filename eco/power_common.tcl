@@ -107,6 +107,10 @@ set memory_hold_margin 20.0
 set memory_hold_target 26.0
 set memory_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# The tree's leaves were built as BUFx12f for the LVT tree. BUFx10 keeps skew within 50 ps at SS, where
+# BUFx8 and BUFx6f reached 70 and 61 ps (runs/r16_release_1_2_power.rst).
+set clock_leaf_buffer BUFx10_ASAP7_75t_R
+
 proc plain_name {name} {
   return [string map {\\ {}} $name]
 }

@@ -246,10 +246,30 @@ foreach inst [$block getInsts] {
 }
 puts "power: [llength $fillers] fillers taken out"
 global_route -start_incremental
+set touched_nets [dict create]
+
+# The clock tree's leaf buffers are downsized in place. Each keeps its origin, orientation and nets, and
+# its input and output nets are routed again, since the smaller cell's pins lie elsewhere.
+set resized_leaves 0
+dict for {name inst} $clock_insts {
+  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_R"} {
+    continue
+  }
+  $inst swapMaster [$db findMaster $clock_leaf_buffer]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+  incr resized_leaves
+}
+puts "power: $resized_leaves clock leaf buffers downsized to $clock_leaf_buffer"
+settle "leaf buffers"
+print_corner_slacks "after the leaf buffers"
 
 set hold_masters [lmap name $memory_hold_cells { $db findMaster $name }]
 set new_insts {}
-set touched_nets [dict create]
 set serial 0
 foreach pin $memory_pins {
   set name [plain_name [$pin getName /]]

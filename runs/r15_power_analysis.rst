@@ -88,12 +88,19 @@ later estimates used a power script of the flow's own on the sign-off run's acti
    * - instead, 1,860 cells off the clock network downsized to their family's smallest drive, timing
        ignored
      - 16.932
+   * - instead, the tree's 262 BUFx12f, BUFx8 and BUFx6f buffers all as BUFx10, BUFx8, BUFx6f or
+       BUFx4f, timing ignored
+     - 16.672, 16.499, 16.418, 16.295
 
-Downsizing was not done. It bounds at 0.016 mW for 1,860 cells, each of which would change footprint
-and send two or more nets back to the router. Nearly every data cell is already the smallest of its
-family (SDFHx1, FAx1, AO32x1, INVx1), and the large LVT buffers (BUFx12f, BUFx16f, BUFx6f) are all in the
-clock network, whose structure stays. A Vt swap of every cell, timing ignored, reaches 16.757 mW, so
-swaps alone cannot pass the 16.76 mW goal once setup keeps its guard.
+Downsizing off the clock network was not done. It bounds at 0.016 mW for 1,860 cells, each of which
+would change footprint and send two or more nets back to the router, because nearly every data cell is
+already the smallest of its family (SDFHx1, FAx1, AO32x1, INVx1). A Vt swap of every cell, timing
+ignored, reaches 16.757 mW, so swaps alone cannot pass the 16.76 mW goal once setup keeps its guard.
+
+The large buffers are the clock tree's: 192 leaf buffers of BUFx12f, which the tree builder chose for
+the LVT tree, draw 0.80 mW of internal power. Shrunk in place, each keeps its place and its sinks, and
+only its own input and output nets are routed again. Downsizing them is the lever that remains, and
+R16 sized them.
 
 Margins
 -------

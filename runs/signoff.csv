@@ -31,17 +31,17 @@ height_engine_1_1,timed_endpoints,40932
 height_engine_1_1,wire_length_um,254015
 height_engine_1_2,bench_latency_cycles,2370
 height_engine_1_2,bench_profile_cycles,65536
-height_engine_1_2,cell_area_um2,6573.04
+height_engine_1_2,cell_area_um2,6561.6
 height_engine_1_2,core_area_um2,49542.7
 height_engine_1_2,die_area_um2,51985.7
 height_engine_1_2,excepted_endpoints,720
 height_engine_1_2,exceptions,6
-height_engine_1_2,hold_slack_ns,0.004749
+height_engine_1_2,hold_slack_ns,0.00365
 height_engine_1_2,max_delays_ns,1.25
 height_engine_1_2,period_ns,1.25
-height_engine_1_2,power_mw,63.467
-height_engine_1_2,setup_slack_ns,0.017915
-height_engine_1_2,standard_cell_power_mw,16.8603
+height_engine_1_2,power_mw,63.2522
+height_engine_1_2,setup_slack_ns,0.017902
+height_engine_1_2,standard_cell_power_mw,16.6455
 height_engine_1_2,synth_cells,35149
 height_engine_1_2,timed_endpoints,40932
-height_engine_1_2,wire_length_um,254122
+height_engine_1_2,wire_length_um,254082

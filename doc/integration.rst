@@ -275,12 +275,13 @@ Release 1.2
 -----------
 
 Release 1.2 recovers standard-cell power on the routed database of release 1.1, with the same function,
-outline, pins, ports and cell places. Of release 1.1's cells, 19,875 changed threshold voltage in place
-(LVT and SLVT to RVT), 301 of them in the clock network, and 89 hold cells were added: 83 at the memory
-inputs and 6 at ends whose hold the slower clock network had reduced. Its views are committed in
-``views/release_1_2/``, and ``make power_views`` builds all of them into ``build/release_1_2/views/``.
-The abstract is identical to release 1.1's, so the top's floorplan, grid, pin access and routing over the
-block stay as they are. The timing models change, and the top must be timed again with them.
+outline, pins, ports and cell places. Of release 1.1's cells, 19,864 changed threshold voltage in place
+(LVT and SLVT to RVT), 301 of them in the clock network, whose 192 leaf buffers were also downsized from
+BUFx12f to BUFx10 in place. 85 hold cells were added: 49 at the memory inputs and 36 at ends whose hold
+the later clock had reduced. Its views are committed in ``views/release_1_2/``, and ``make power_views``
+builds all of them into ``build/release_1_2/views/``. The abstract is identical to release 1.1's, so the
+top's floorplan, grid, pin access and routing over the block stay as they are. The timing models change,
+and the top must be timed again with them.
 
 .. list-table:: Release 1.2 against release 1.1 (views, sign-off runs R14 and R16, ``make power_layout_checks``)
    :header-rows: 1
@@ -290,32 +291,32 @@ block stay as they are. The timing models change, and the top must be timed agai
      - release 1.2
    * - ``clk`` insertion and skew at SS
      - 199.3 ps, 20.9 ps
-     - 254.0 ps, 27.0 ps
+     - 270.1 ps, 46.2 ps
    * - ``clk`` insertion at TT and FF (largest)
      - 150.0 ps, 123.3 ps
-     - 181.9 ps, 142.4 ps
+     - 190.9 ps, 147.6 ps
    * - ``ring_clk`` insertion at SS (largest)
      - 116.8 ps
-     - 155.8 ps
+     - 168.1 ps
    * - clock to ``m_axis_tdata[55]``, smallest load and slew, larger edge, SS / FF
      - 308.1 / 179.5 ps
-     - 417.4 / 216.3 ps
+     - 427.4 / 220.1 ps
    * - ``m_axis_tready`` setup and hold, SS
      - 272.8 ps, 53.2 ps
-     - 295.1 ps, 109.0 ps
+     - 283.5 ps, 120.5 ps
    * - ``pix_valid`` hold, SS / FF
      - 75.7 / 67.0 ps
-     - 117.5 / 82.2 ps
+     - 134.1 / 88.1 ps
    * - standard-cell power at TT on the workload
      - 17.645 mW
-     - 16.860 mW
+     - 16.646 mW
 
-The clock network's buffers and gates are RVT now, so the clock reaches every register 55 ps later at SS
-and 19 ps later at FF. With the slower output registers, the clock-to-output arcs grew by 64 to 154 ps
-at SS (the most on ``scan_out``, which shift mode times at 10 ns), and the hold requirements at the
-inputs by up to 56 ps at SS and 19 ps at FF. Every port still meets its budget in sign-off. A top whose
-clock tree was balanced to release 1.1's insertion must be balanced again to the new timing models. The scan chains, the reset
-and the memories' connections are those of release 1.1.
+The clock network is RVT now, with smaller leaf buffers, so the clock reaches the registers up to 71 ps
+later at SS and 24 ps later at FF. With the slower output registers, the clock-to-output arcs grew by 75
+to 170 ps at SS (the most on ``scan_out``, which shift mode times at 10 ns), and the hold requirements at
+the inputs by 39 to 69 ps at SS and 14 to 25 ps at FF. Every port still meets its budget in sign-off. A
+top whose clock tree was balanced to release 1.1's insertion must be balanced again to the new timing
+models. The scan chains, the reset and the memories' connections are those of release 1.1.
 
 Hand-off views
 --------------

@@ -153,11 +153,11 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - n/a
      - r15_power_analysis.rst
    * - R16
-     - release 1.2: threshold swaps and memory-input hold cells on release 1.1, make power_signoff --record; every check but the 5% power goal passed (16.860 mW)
+     - release 1.2: threshold swaps, BUFx10 clock leaves and memory-input hold cells on release 1.1, make power_signoff --record; every check but three goals passed (16.646 mW)
      - +17.9
      - 0
-     - +4.7 (FF)
+     - +3.65 (FF)
      - not printed by the incremental route
      - 0
-     - 27,363 (6,573 cells, 20,790 macros)
+     - 27,352 (6,562 cells, 20,790 macros)
      - r16_release_1_2_power.rst

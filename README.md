@@ -48,15 +48,15 @@ estimates.
 | --- | --- | --- | --- | --- | --- |
 | throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16 |
 | latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16 |
-| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.3 TT, +296.3 FF (goal: at least +10 ps at each) | sign-off R11, R13; R16 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +11.3 ps SS, +4.7 ps FF at a flip-flop; memory inputs +22.3 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.1 TT, +295.7 FF (goal: at least +10 ps at each) | sign-off R11, R13; R16 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +8.7 ps SS, +3.65 ps FF at a flip-flop; memory inputs +23.1 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16 |
 | ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | sign-off R11, R13; R16 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 254.0 ps, 27.0 ps over 9,764 sinks (clock network swapped to RVT) | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16 |
-| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,235 routed (89 hold cells added, 19,875 swapped to RVT, none moved) | R05, R09, R13; R16 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 270.1 ps, 46.2 ps over 9,764 sinks (clock network RVT, leaf buffers BUFx10) | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16 |
+| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,231 routed (85 hold cells added, 19,864 swapped to RVT, none moved) | R05, R09, R13; R16 |
 | outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | sign-off goal and `make utilization`, R11; R13; R16 |
 | halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | `scripts/check_floorplan.py` in CI; R13; R16 |
 | layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | sign-off R11, R13 (routing); R16 |
-| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 163 nets, and the repair's | `make route_global`, R10; R13; R16 |
+| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 300 nets, and the repair's | `make route_global`, R10; R13; R16 |
 | SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | `make vt-mix` on the routed DEF, R11, R13; R16 |
 | trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16 |
 | padding violations | 0 | 0 | 0 | 0 | the same |
@@ -64,7 +64,7 @@ estimates.
 | static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | sign-off R11, R13; R16 |
 | scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16 |
 | control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | `make four-state`, R11; R13; R16 |
-| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.860 mW, 4.45% below (goal missed, on the pending list) | sign-off R14, R16 |
+| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.646 mW, 5.66% below | sign-off R14, R16 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | R03, R11, R13; R16 |
 | coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16 |
 
@@ -114,18 +114,19 @@ extraction, and `make power_report` (`eco/power_analysis.py`) joins that with re
 power and timing (`runs/r15_power_analysis.rst`). The ECO (`eco/power_layout.tcl`, `make power_layout`)
 swaps every LVT and SLVT cell to its RVT twin in place, the clock network's included, and gives swaps
 back along the paths that would fall under the 10 ps setup guard at any corner, break a slew or
-capacitance limit, or lose hold. It then puts hold cells at the memory inputs whose hold at FF is under
-26 ps in the flow, for a margin of 20 ps at sign-off over their typical-only views, and routes the
-changed nets. `make power_finish` (`eco/power_finish.tcl`) times the extracted wires and repairs what
-misses. `make power_gds`, `make power_views`, `make power_layout_checks`, `make power_equiv`, `make
-power_signoff` and `make power_memory_hold` follow, and `make power_release_views` copies the abstract and
-timing models into `views/release_1_2/`. Its sign-off configuration is `signoff/height_engine_1_2.toml`.
+capacitance limit, or lose hold. It downsizes the clock tree's 192 leaf buffers in place from BUFx12f to
+BUFx10, puts hold cells at the memory inputs whose hold at FF is under 26 ps in the flow, for a margin of
+20 ps at sign-off over their typical-only views, and routes the changed nets. `make power_finish`
+(`eco/power_finish.tcl`) times the extracted wires and repairs what misses. `make power_gds`, `make
+power_views`, `make power_layout_checks`, `make power_equiv`, `make power_signoff`, `make
+power_memory_hold` and `make power_compare` follow, and `make power_release_views` copies the abstract
+and timing models into `views/release_1_2/`. Its sign-off configuration is
+`signoff/height_engine_1_2.toml`.
 
-The standard cells draw 16.860 mW against release 1.1's 17.645 mW at TT on the workload, 4.45% less. The
-5% goal (16.76 mW) was missed in three attempts and stands on `signoff/pending`: a flip-flop draws only
-7% less as RVT, and the clock network's switching does not change with a swap (`runs/r16_release_1_2_power.rst`).
+The standard cells draw 16.646 mW against release 1.1's 17.645 mW at TT on the workload, 5.66% less
+(`runs/r16_release_1_2_power.rst`). Swaps alone reached 4.45%; the smaller leaf buffers gave the rest.
 `doc/integration.rst` lists what changes for the chip team, chiefly the later clock, and
-`doc/layout_release_1_2_hold_cells.png` shows the new hold cells (green) at the memories' pins.
+`doc/layout_release_1_2_hold_cells.png` shows the hold cells (green) at the memories' pins.
 
 ## Layout of the repository
 
@@ -141,7 +142,7 @@ The standard cells draw 16.860 mW against release 1.1's 17.645 mW at TT on the w
 | `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks, memory-input hold) and the hold-cell counts |
 | `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/` and `views/release_1_2/`, of releases 1.1 and 1.2 (`make eco_release_views`, `make power_release_views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, and the locked limits |
 | `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include; release 1.2: the power analysis, the swap and hold-cell ECO, its finish and its make include |
 | `doc/` | specification, interface, integration notes and the design review, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -167,7 +168,8 @@ folder, runs the whole sign-off and the project's own checks (scan shift, four-s
 utilization, rule and clock figures, clock figures at each corner, the LEF track check), and fails if
 any of them fails. It then builds release 1.1 on that database and runs its sign-off and its own checks
 (scan shift through the ECO netlist, four-state on the patched RTL and the ECO netlist, Vt mix, rule and
-clock figures, the equivalence proof of the ECO netlist against the patched RTL). `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets the sign-off
+clock figures, the equivalence proof of the ECO netlist against the patched RTL), and release 1.2 on
+release 1.1's database with the same checks, the memory-input hold check and the power comparison. `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets the sign-off
 command's jobs apart from the layout's pinned `THREADS`.
 
 ## Open items
@@ -177,8 +179,13 @@ command's jobs apart from the layout's pinned `THREADS`.
   are estimates, the GDS holds them as empty cells, and LVS took them as black boxes.
 - The flow needs the router hook in `tools/` to keep the clock trunks on M5 to M7; without it the trunk
   figure fails.
-- Hold at FF is met by 3.3 ps, at a memory pin (`runs/r11_signoff_record.rst`); the ECO stage's 5 ps
-  margin on the flow's extraction left that much at sign-off.
+- Releases 1.0 and 1.1: hold at FF is met by 3.3 ps, at a memory pin (`runs/r11_signoff_record.rst`); the
+  ECO stage's 5 ps margin on the flow's extraction left that much at sign-off. Release 1.2 holds the
+  memory inputs to 20 ps at FF; its worst hold at FF, 3.65 ps, is at a flip-flop.
+- Release 1.2: the 20 ps memory-input margin rests on the kit flip-flop's hold spread between TT and FF,
+  not on a characterized memory (R15). The later clock (insertion 270.1 ps and skew 46.2 ps at SS) needs
+  the top's tree balanced again to the new timing models. Two of its estimates were not signed off: the
+  clock network swap alone and the BUFx6f leaf buffers (R16).
 - Global routing still needs three congestion rounds over the western line buffer before it reaches no
   overflow (R10).
 - Release 1.1: no mutant draw put a mutant on the new logic, so four planted faults on the flag stand in

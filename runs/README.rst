@@ -161,3 +161,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,352 (6,562 cells, 20,790 macros)
      - r16_release_1_2_power.rst
+   * - R17
+     - releases 1.0, 1.1 and 1.2: clean checkout, make signoff --release, SIGNOFF PASS for all three
+     - +17.9 (release 1.2)
+     - 0
+     - +3.65 (FF, release 1.2)
+     - 0 (release 1.0)
+     - 0
+     - 27,352 (6,562 cells, 20,790 macros)
+     - r17_release_1_2_clean_run.rst

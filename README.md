@@ -16,12 +16,13 @@ The picture is the routed layout of release 1.0: the six 2048x39 memories along 
 logic in the L above and west of them, the two line buffers in a step above the west end of the memory
 row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of run R02.
 
-**Status: signed off. Release 1.0 is commit f3b33b9, and release 1.1, which adds the fusion-conflict
-flag as an ECO on release 1.0's routed database, is commit ae2c2db.** A clean checkout of ae2c2db ran
-`make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 70 minutes: `SIGNOFF PASS
-height_engine: 30 passed` for release 1.0, whose final DEF is byte-identical to R12's, `SIGNOFF PASS
-height_engine_1_1: 32 passed` for release 1.1, and "make signoff: every step passed"
-(`runs/r14_release_clean_run.rst`).
+**Status: signed off. Release 1.0 is commit f3b33b9; release 1.1, which adds the fusion-conflict flag
+as an ECO on release 1.0's routed database, is commit ae2c2db; and release 1.2, which recovers
+standard-cell power on release 1.1's routed database, is commit a006b81.** A clean checkout of a006b81
+ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 130 minutes: `SIGNOFF PASS
+height_engine: 30 passed` for release 1.0 and `SIGNOFF PASS height_engine_1_1: 32 passed` for release
+1.1, whose final DEFs are byte-identical to R14's, `SIGNOFF PASS height_engine_1_2: 31 passed` for
+release 1.2, and "make signoff: every step passed" (`runs/r17_release_1_2_clean_run.rst`).
 
 Release 1.0: a clean checkout of f3b33b9 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build
 folder in 38 minutes and gave `SIGNOFF PASS` (30 checks passed in the `func` and `shift` modes at SS, TT
@@ -38,6 +39,11 @@ make to a copy of the tree, and the ECO copies the changed registers' cones into
 database: 116 cells added, 1 removed, none moved, 248 nets routed again. Its own sign-off configuration,
 `signoff/height_engine_1_1.toml`, gave `SIGNOFF PASS` with 30 checks passed, the frozen check against
 release 1.0's final DEF among them (`runs/r13_release_1_1_eco.rst`).
+
+Release 1.2: the standard cells draw 16.646 mW at TT on the workload, 5.66% below release 1.1, with the
+same function, outline, pins and cell places. 19,864 cells changed to RVT in place, the clock tree's
+192 leaf buffers shrank from BUFx12f to BUFx10, and 85 hold cells were added, 49 of them to give the
+memory inputs 20 ps of hold at FF over their typical-only views (`runs/r16_release_1_2_power.rst`).
 
 Figures that involve the memories rest on their typical-only timing views and stated powers, so they are
 estimates.

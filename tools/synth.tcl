@@ -1,14 +1,18 @@
-lassign $argv output threads top
+lassign $argv output threads top flavours
 if {$top eq ""} {
     set top height_engine
 }
+if {$flavours eq ""} {
+    set flavours {LVT SLVT}
+}
 set_thread_count $threads
 
-# slow corner libraries, LVT first for the units, the flip-flops and the clock gates
+# slow corner libraries, LVT first for the units, the flip-flops and the clock gates; a build may add RVT
+# for the logic where slack allows
 set platform $env(FLOW_HOME)/platforms/asap7
 set library_folder $platform/lib/NLDM
 set cell_libraries [list $library_folder/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
-foreach flavour {LVT SLVT} {
+foreach flavour $flavours {
     lappend cell_libraries \
         $library_folder/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
         $library_folder/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \

@@ -5,8 +5,10 @@ EQUIV = eqcheck
 
 TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
 
-# synthesis into a folder: netlist, stages for the equivalence check, reports
-synth_run = $(SYNTH) tools/synth.tcl $(1) $(THREADS)
+# synthesis into a folder: netlist, stages for the equivalence check, reports; SYNTH_FLAVOURS names the
+# threshold voltages of the logic when a build sets it
+SYNTH_FLAVOURS ?=
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(THREADS)$(if $(SYNTH_FLAVOURS), "" "$(SYNTH_FLAVOURS)")
 
 # one layout stage: script, log
 pnr_run = $(PNR) -threads $(THREADS) -log $(2) $(1)

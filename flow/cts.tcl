@@ -143,6 +143,7 @@ report_clock_latency -clocks clk -scenes slow
 repair_timing -setup -setup_margin $setup_margin_cts
 if {$hold_margin_cts ne "none"} {
   allow_hold_cells
+  apply_memory_hold_target $hold_margin_cts
   repair_timing -hold -hold_margin $hold_margin_cts
 }
 detailed_placement

@@ -15,6 +15,7 @@ set input_db [stage_file route_detail odb]
 read_db $input_db
 set ::clock_tree_built 1
 read_sdc $func_sdc
+apply_memory_hold_target $hold_margin_eco
 source $platform_dir/setRC.tcl
 set trunk_layers {M5 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]

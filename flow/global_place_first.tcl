@@ -9,5 +9,10 @@ set_routing_layers -signal [join $signal_layers -]
 pad_wide_cells
 global_placement -density $place_density
 
+# spare groups, where the settings plan them, so that the stitch puts their flip-flops on chains
+if {$spare_pitch > 0} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 write_db [stage_file global_place_first odb]
 write_def [stage_file global_place_first def]

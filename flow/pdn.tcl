@@ -64,10 +64,14 @@ foreach inst [$block getInsts] {
   set pattern ^[regsub -all {[][\\.^$*+?(){}|]} [$inst getName] {\\&}]$
   define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list $pattern] \
     -halo [lrepeat 4 $macro_halo]
-  set width [dict get $macro_strap_m5 width]
+  set strap $macro_strap_m5
+  if {[dict exists $macro_strap_m5_masters [[$inst getMaster] getName]]} {
+    set strap [dict get $macro_strap_m5_masters [[$inst getMaster] getName]]
+  }
+  set width [dict get $strap width]
   set origin [expr {[[$inst getBBox] xMin] / double($dbu)}]
   add_pdn_stripe -grid $name -layer M5 -width $width -spacing [expr {$period - $width}] \
-    -pitch [dict get $macro_strap_m5 pitch] -offset [strap_offset $origin]
+    -pitch [dict get $strap pitch] -offset [strap_offset $origin]
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers [list M5 $lower_power] {*}$stack_via
 }

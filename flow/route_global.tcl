@@ -106,6 +106,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_route
 if {$hold_margin_route ne "none"} {
   allow_hold_cells
+  apply_memory_hold_target $hold_margin_route
   repair_timing -hold -hold_margin $hold_margin_route
 }
 detailed_placement

@@ -56,6 +56,8 @@ set strap_m5 {width 0.12 pitch 5.376}
 set strap_m8 {width 1.6 pitch 10.8}
 set strap_m9 {width 1.6 pitch 21.6}
 set macro_strap_m5 {width 0.12 pitch 2.56}
+# M5 straps of other pitch over the macros of a master, by master name
+set macro_strap_m5_masters {}
 
 # placement
 set place_density 0.62
@@ -90,9 +92,24 @@ foreach name {dont_use_cells hold_cells setup_margin_cts setup_margin_route hold
   }
 }
 
+# hold slack that repair leaves at the memory inputs, in ps on the flow's timing, or 0 for the common margin
+# The memories have a typical view only, so a build may ask their inputs for more hold than the flops get.
+set memory_hold_target 0
+
+# spare cells, none unless a build plans them
+set spare_pitch 0
+set spare_channel 12.0
+set spare_mix {}
+
 # timing
 set derate_early 0.95
 set derate_late 1.05
+
+# a build of another grade replaces values of this file with its own settings file
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+  puts "settings: $::env(FLOW_SETTINGS) read"
+}
 
 proc read_libraries {} {
   foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
@@ -140,4 +157,25 @@ proc pad_wide_cells {} {
   }
   set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
   return [llength $masters]
+}
+
+# The constraints' hold uncertainty of 10 ps is replaced at the memories' clock pins, so that a hold repair
+# to the given margin leaves memory_hold_target ps at their inputs.
+proc apply_memory_hold_target {margin} {
+  if {$::memory_hold_target <= 0} {
+    return
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked]} {
+          lappend pins [get_pins [string map {\\ {}} [$iterm getName]]]
+        }
+      }
+    }
+  }
+  set uncertainty [expr {10 + max(0.0, $::memory_hold_target - $margin)}]
+  set_clock_uncertainty -hold $uncertainty $pins
+  puts "settings: hold uncertainty $uncertainty ps at [llength $pins] memory clock pins"
 }

@@ -142,6 +142,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--netlist", default="build/synth/height_engine.v")
     parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
+    parser.add_argument("--target-utilization", type=float, default=TARGET_UTILIZATION,
+                        help="utilization of the synthesized netlist in percent of the core")
+    parser.add_argument("--utilization-band", type=float, default=UTILIZATION_BAND)
     options = parser.parse_args()
 
     misses = []
@@ -191,8 +194,9 @@ def main():
     utilization = 100.0 * area / (core_width * core_height)
     figure("netlist_cells", count, count > 0)
     figure("netlist_area_um2", "%.1f" % area, area > 0)
-    figure("utilization_pct", "%.2f (target %.0f +- %.1f)" % (utilization, TARGET_UTILIZATION, UTILIZATION_BAND),
-           abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_BAND)
+    figure("utilization_pct", "%.2f (target %.2f +- %.1f)" % (utilization, options.target_utilization,
+                                                            options.utilization_band),
+           abs(utilization - options.target_utilization) <= options.utilization_band)
     placed_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
                       for item in components.values() if item["master"] in masters)
     figure("placed_utilization_pct", "%.2f (cells, taps and macros, for information)"

@@ -8,6 +8,8 @@ VT_LAYOUT ?= $(BUILD)/place/$(DESIGN).def
 SLVT_LIMIT ?= 28
 UTILIZATION_DEF ?= $(BUILD)/place/$(DESIGN).def
 UTILIZATION_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+UTILIZATION_TARGET ?= 53
+UTILIZATION_BAND ?= 1.0
 
 .PHONY: scan-shift four-state vt-mix utilization
 
@@ -54,6 +56,6 @@ vt-mix: $(VT_LAYOUT)
 utilization: $(UTILIZATION_DEF) $(UTILIZATION_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_floorplan.py --def $(UTILIZATION_DEF) --netlist $(UTILIZATION_NETLIST) \
-		> $(CHECKS_DIR)/floorplan.txt || true
+		--target-utilization $(UTILIZATION_TARGET) --utilization-band $(UTILIZATION_BAND) > $(CHECKS_DIR)/floorplan.txt || true
 	@grep -E "^(core_um|netlist_area_um2|utilization_pct|placed_utilization_pct) " $(CHECKS_DIR)/floorplan.txt
 	@grep -q "^utilization_pct " $(CHECKS_DIR)/floorplan.txt && ! grep -q "^utilization_pct .*MISS" $(CHECKS_DIR)/floorplan.txt

@@ -202,11 +202,50 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # pins
 set die_width [expr {$core_ux + $core_margin}]
 set die_height [expr {$core_uy + $core_margin}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports pix_*] -region [format "left:%.3f-%.3f" [expr {$core_ly + 0.5 * $core_height}] $core_uy]
-set_io_pin_constraint -pin_names [get_ports m_axis_*] -region [format "right:%.3f-%.3f" [expr {$memory_top + $macro_halo}] $core_uy]
-set_io_pin_constraint -pin_names [get_ports {ring_* rst_n scan_*}] -region top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 -min_distance 0.192
+if {$pin_source_def eq ""} {
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [get_ports pix_*] -region [format "left:%.3f-%.3f" [expr {$core_ly + 0.5 * $core_height}] $core_uy]
+  set_io_pin_constraint -pin_names [get_ports m_axis_*] -region [format "right:%.3f-%.3f" [expr {$memory_top + $macro_halo}] $core_uy]
+  set_io_pin_constraint -pin_names [get_ports {ring_* rst_n scan_*}] -region top:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 -min_distance 0.192
+} else {
+  # Another grade takes the pin shapes of an earlier layout of the block, so that both fit the same place
+  # in the chip. Every signal pin there is a rectangle around a placed or fixed point in orientation N.
+  set source [open $pin_source_def]
+  set text [read $source]
+  close $source
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != $dbu} {
+    error "floorplan: $pin_source_def is not in the design's units of $dbu per um"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+    error "floorplan: $pin_source_def has no PINS section"
+  }
+  set copied 0
+  foreach statement [split [string map {"\n" " "} $pins_text] ";"] {
+    if {![regexp {^\s*- (\S+) } $statement -> name] || [string match {*+ SPECIAL*} $statement]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement -> layer_name x1 y1 x2 y2]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $statement -> status x y]} {
+      error "floorplan: cannot read the pin $name of $pin_source_def"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $pin_source_def has the pin $name, which the design lacks"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] [expr {$x + $x1}] [expr {$y + $y1}] \
+      [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "floorplan: $pin_source_def has no pin [$bterm getName]"
+    }
+  }
+  puts "floorplan: $copied pins as in $pin_source_def"
+}
 
 # padding of cells with many signal pins
 puts "floorplan: padding on [pad_wide_cells] masters"

@@ -47,6 +47,8 @@ set tap_distance 25
 set macro_halo 2.0
 set macro_gap 10.8
 set line_buffer_inset 16.2
+# a DEF whose signal pins the floorplan copies, or none for pins placed anew
+set pin_source_def [expr {[info exists ::env(PIN_SOURCE_DEF)] ? $::env(PIN_SOURCE_DEF) : ""}]
 set padding_min_signal_pins 5
 set padding_sites 1
 

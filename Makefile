@@ -52,9 +52,15 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 # settings of a trial build (TRIAL_<NAME> in the environment, see flow/settings.tcl), hashed into the stamps
 trial_settings = $(foreach name,$(sort $(filter TRIAL_%,$(.VARIABLES))),$(name)=$($(name)))
 
+# the settings file of another grade, read after flow/settings.tcl
+export FLOW_SETTINGS ?=
+# a DEF whose pins the floorplan copies, so that another grade keeps the release's pins
+export PIN_SOURCE_DEF ?=
+
 # layout stages, each on the checkpoint of the one before: stage, input, output
 define layout_stage
-$(BUILD)/$(1)/inputs.sha256: $(2) flow/$(1).tcl flow/settings.tcl $(sort $(CONSTRAINTS) $(FUNC_SDC) $(SHIFT_SDC)) FORCE
+$(BUILD)/$(1)/inputs.sha256: $(2) flow/$(1).tcl flow/settings.tcl $(FLOW_SETTINGS) $(sort $(CONSTRAINTS) $(FUNC_SDC) $(SHIFT_SDC)) \
+  FORCE
 	$$(call update_stamp,$$^,$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) $$(trial_settings))
 
 $(3): $(BUILD)/$(1)/inputs.sha256
@@ -69,6 +75,8 @@ $(eval $(call layout_stage,scan_stitch,$(call stage_file,global_place_first,odb)
 $(eval $(call layout_stage,place,$(call stage_file,scan_stitch,odb),$(call stage_file,place,odb)))
 $(eval $(call layout_stage,place_timing,$(call stage_file,place,odb),$(call stage_file,place_timing,odb)))
 
+$(BUILD)/floorplan/inputs.sha256: $(PIN_SOURCE_DEF)
+$(BUILD)/global_place_first/inputs.sha256: flow/spares.tcl
 $(PLACED_DEF): $(call stage_file,place,odb)
 
 # checks
@@ -87,7 +95,7 @@ floorplan_check: place
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check -j $(THREADS)
 
-ci: test check place equiv early floorplan_check eco_check
+ci: test check place equiv early floorplan_check eco_check grade_check grade_early
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv signoff/early signoff/check)
@@ -98,12 +106,15 @@ include flow/views.mk
 include flow/back_end.mk
 include eco/eco.mk
 include eco/power.mk
+include grade/grade.mk
 
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
-# own checks; every step runs, and the target fails at the end if any of them failed
+# own checks; every step runs, and the target fails at the end if any of them failed. Release 1.0's layout
+# and the 1 GHz grade's, which takes release 1.0's pins once it is placed, are built side by side.
 .PHONY: signoff
-signoff: gds
+signoff:
 	@failed=""; \
+	$(MAKE) --no-print-directory -k -j2 gds grade_views || failed="$$failed layouts"; \
 	for step in views rule_figures clock_figures clock_corners; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -117,6 +128,10 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for step in power_gds power_views power_layout_checks power_equiv power_signoff power_memory_hold power_compare; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in grade_gds grade_views grade_layout_checks grade_equiv grade_signoff grade_memory_hold grade_timing \
+	  grade_analysis; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

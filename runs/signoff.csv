@@ -45,3 +45,18 @@ height_engine_1_2,standard_cell_power_mw,16.6455
 height_engine_1_2,synth_cells,35149
 height_engine_1_2,timed_endpoints,40932
 height_engine_1_2,wire_length_um,254082
+height_engine_1ghz,bench_latency_cycles,2370
+height_engine_1ghz,bench_profile_cycles,65536
+height_engine_1ghz,cell_area_um2,6817.65
+height_engine_1ghz,core_area_um2,49542.7
+height_engine_1ghz,die_area_um2,51985.7
+height_engine_1ghz,excepted_endpoints,720
+height_engine_1ghz,exceptions,6
+height_engine_1ghz,hold_slack_ns,0.008398
+height_engine_1ghz,max_delays_ns,1
+height_engine_1ghz,period_ns,1
+height_engine_1ghz,power_mw,80.4958
+height_engine_1ghz,setup_slack_ns,0.040784
+height_engine_1ghz,synth_cells,36114
+height_engine_1ghz,timed_endpoints,41056
+height_engine_1ghz,wire_length_um,264675

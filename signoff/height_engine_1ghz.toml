@@ -54,6 +54,25 @@ reason = "the 1 GHz grade is a new layout of the same block, so it keeps release
 # reads holds none of them, and an allow entry for their tied inputs and open outputs would match nothing.
 # scripts/spare_report.py holds them to their mix and ties instead (make grade_layout_checks).
 
+# Goals from the plan: hold of at least 6 ps at FF at every end in both modes, since hold inside the block
+# reads 4 to 6 ps worse in flat chip timing; a setup guard of 10 ps at SS; and the static drop of the
+# 800 MHz block (1.55%), which the denser straps over the line buffers aim at
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.55
+
 # resets arrive asynchronously and pass through reset_sync in their own domain
 [[crossing]]
 scheme = "reset"

@@ -163,3 +163,118 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
        overflow on 628 gcell edges instead of 889, and the stage refuses detailed routing with any
        overflow left.
      - flow run R10; every bench run is unaffected (no RTL change)
+
+1 GHz grade
+-----------
+
+The plan of the 1 GHz grade (release 1.1's function, the same outline and pins, spare cells for later
+metal-only changes) was reviewed against the requirements, the specification and interface as built, the
+800 MHz sign-off timing and the grade's limits, before its layout began (G1 to G4). A plan to cut the
+``m_axis_tready`` cone in the output unit's RTL was then reviewed on its own, by a reading of the
+specification, the interface reference and the plan alone (G1.1 to G1.13). The plan was not carried out:
+synthesis at 1.0 ns and the layout's repair met the ready paths, and every other group, with release 1.1's
+RTL unchanged (``runs/r18_grade_analysis.rst``, ``runs/r19_grade_layout.rst``). The findings of that review
+that concern the plan alone lapse with it, and those that concern the released logic are settled below.
+``+test=NAME`` selects a run of the unchanged testbench, which the grade's copy passes with its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - ``m_axis_tready`` has 1,000 - 625 - 40 = 335 ps at 1.0 ns and reached about 370 flip-flops of the
+       output unit through ``profile_end``. A register slice on it would change which beats an abandoned
+       profile sends (1023, 1022, 1021, 1020 with ``m_axis_tlast`` where the specification gives 1023, then
+       1022 with it).
+     - serious
+     - No slice and no cycle moved. On release 1.0's layout at 1.0 ns the ready path misses by 129.1 ps;
+       in the grade's layout, synthesized at 1.0 ns and repaired after the tree, it meets with +38.5 ps at
+       SS, the worst setup end of the block. The RTL restructuring that the plan held in reserve was not
+       needed.
+     - ``backpressure`` and ``conflict`` on the grade's copy; R19 (the path from ``m_axis_tready``)
+   * - G2
+     - Spare flip-flops with tied clock pins are unclocked register pins, which stop placement and fail the
+       sign-off ``constrained`` check, and spare scan flip-flops on no chain fail the unchained-flop count.
+     - serious
+     - The spare flip-flops take the ungated pixel clock, so the tree gives them their nearest leaf, and
+       the stitch puts them on the nearest chain with D tied. Gates and hold cells have their inputs tied
+       and outputs open and stand in the sign-off configuration's allow list with the reason.
+     - R19: sign-off ``constrained`` and ``structure``; ``make grade_layout_checks`` (scan shift through
+       all 16 chains, spare report)
+   * - G3
+     - Precomputing the path-cost products at commit, or a multicycle path from ``path_config``, does not
+       close path-cost stage 3.
+     - serious
+     - Neither was used. Stage 3 misses by 130.1 ps on release 1.0's layout at 1.0 ns and meets with +52.0
+       ps in the grade, with no RTL change, no added latency and no exception.
+     - R18, R19 (the path-cost unit's worst end); ``workload`` against the model
+   * - G4
+     - Static drop rises with the clock: 1.55% on VSS and 1.39% on VDD at 800 MHz become at least 1.94% and
+       1.74% at 1 GHz, which leaves the chip less of the 2.5% budget.
+     - moderate
+     - The limit stays 2.5%. The grade's drop and what remains for the chip are stated per rail in the
+       integration notes.
+     - R19: sign-off ``ir``; the integration notes' supply section
+   * - G1.1
+     - A backtrack start in the cycle in which the offered beat k is accepted and k-1 is loaded: k-1 leaves
+       without ``m_axis_tlast`` and k-2 carries it, where a literal reading of the Output section gives it
+       to k-1.
+     - moderate
+     - The grade keeps the released output logic, in which a start takes effect from the cycle after
+       ``profile_start``. The specification's Releases section now states that rule for every release.
+     - not covered: the case generator refuses scripts whose outcome depends on cycle timing, and no bench
+       run sets up this coincidence
+   * - G1.2
+     - The plan gave no rule for a profile start in the cycle of ``profile_end``.
+     - moderate
+     - Lapses with the plan; the released logic is unchanged.
+     - n/a
+   * - G1.3
+     - A start while nothing of the profile has been loaded drops the profile with ready low and sends two
+       beats with ready high. The specification does not describe the drop.
+     - minor
+     - The released behaviour stands; the grade changes no logic.
+     - ``backpressure`` (ready low for two frames)
+   * - G1.4
+     - The plan's reason for removing ``profile_end`` from the queue's write enables was wrong in part: the
+       stale entry is not always overwritten by the next profile's first write, though it is never read.
+     - minor
+     - Lapses with the plan.
+     - n/a
+   * - G1.5 to G1.7
+     - A pixel reset in mid-profile, the queue full or empty, row 0, and ready toggling every cycle.
+     - no fault
+     - None needed.
+     - ``reset_pixel_odd``, ``reset_pixel_even``, ``backpressure``
+   * - G1.8
+     - The plan did not say whether the history read request depends on ready.
+     - moderate
+     - Lapses with the plan. In the released logic the request has no term of ready.
+     - n/a
+   * - G1.9, G1.10
+     - The reset and the output clock gate's enable could fall on the ready path, and the plan's 80 output
+       bits left a thin margin by estimate.
+     - minor, moderate
+     - Lapse with the plan. The measured ready path of the grade has +38.5 ps at SS.
+     - R19
+   * - G1.11
+     - The planned checks could not show that no cycle moves.
+     - moderate
+     - Lapses with the plan: the grade's RTL is release 1.1's, so every cycle at every port is release 1.1's.
+     - n/a
+   * - G1.12
+     - A register slice on ready.
+     - no fault
+     - Excluded, as G1 says.
+     - n/a
+   * - G1.13
+     - The specification described only the 800 MHz block.
+     - minor
+     - The specification's Releases section describes the grade: the clock, the profile rate, the base
+       release and its sign-off configuration.
+     - n/a

@@ -665,3 +665,26 @@ keeps the flow's 5 ps margin. The standard-cell power goal is 16.76 mW at TT on
 the workload, 5% below release 1.1. The ECO's sign-off configuration,
 signoff/height_engine_1_2.toml, proves the netlist against release 1.1's
 synthesis and holds a frozen table from release 1.1's final DEF.
+
+Release 2.0 is a speed grade of release 1.1's function with the pixel clock at
+1.0 ns at SS, for a sensor of 8 Gpixel/s. A frame still takes 65,536 cycles,
+so one camera gives 15,259 profiles per second. Every other target keeps its
+absolute value: the port delays in ps (500 ps on the pixel bus, 625 ps on the
+output stream and ``m_axis_tready``, 9 ns on the ring), the uncertainties, the
+ring clock, scan shift, the latency of at most 3,300 cycles, the 2.5% drop and
+the outline. The crossings between the clocks are bounded to one pixel clock
+period, 1,000 ps. The grade's RTL is release 1.1's, unchanged, since synthesis
+at 1.0 ns and the layout's repair meet every path that misses when release
+1.0's layout is timed at 1.0 ns (runs/r18_grade_analysis.rst), so no cycle at a
+port moves and the latency stays 2,370 cycles. Its patch,
+grade/grade_1ghz.patch, holds the grade's constraints, in which
+constraints/period.sdc sets the period once, and its design description. The
+grade is a new layout from synthesis with the pins, pin order and outline of
+release 1.2, and 31 spare groups for later metal-only changes (see the
+integration notes). Its sign-off configuration is signoff/height_engine_1ghz.toml.
+
+In the output unit a backtrack start takes effect from the cycle after
+``profile_start``. A beat that is loaded into the output register in the cycle
+of the start, because the offered beat is accepted then, is an ordinary beat,
+and the beat prefetched behind it carries ``m_axis_tlast``. This holds for
+every release.

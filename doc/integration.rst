@@ -318,6 +318,87 @@ the inputs by 39 to 69 ps at SS and 14 to 25 ps at FF. Every port still meets it
 top whose clock tree was balanced to release 1.1's insertion must be balanced again to the new timing
 models. The scan chains, the reset and the memories' connections are those of release 1.1.
 
+1 GHz grade
+-----------
+
+Release 2.0 is a faster grade of the same block for a faster sensor: ``clk`` at 1.0 ns (1 GHz at SS),
+with release 1.1's function, every port, pin shape, pin order and the outline of release 1.2, so that
+either grade fits the same place in the chip. Every port budget stays in ps (500 ps on the pixel bus,
+625 ps on the stream and ``m_axis_tready``, 9 ns on the ring) and the crossings between the clocks are
+bounded to one pixel period, 1,000 ps. The grade is a layout of its own, so its cells, clock tree, wires
+and timing models differ from release 1.2's; its views are committed in ``views/grade_1ghz/``, and ``make
+grade_views`` builds all of them into ``build/grade_1ghz/build/views/``. The LEF abstract has the same
+pins, and a top that reserves tracks over the block must take its obstructions again from the grade's
+abstract. Its sign-off configuration is ``signoff/height_engine_1ghz.toml``.
+
+.. list-table:: The grade against release 1.2 (views; sign-off R16 and R19; ``make clock_corners``)
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (800 MHz)
+     - 1 GHz grade
+   * - ``clk`` insertion and skew at SS
+     - 270.1 ps, 46.2 ps
+     - 195.6 ps, 27.4 ps
+   * - ``clk`` insertion at TT and FF (largest)
+     - 190.9 ps, 147.6 ps
+     - 146.7 ps, 119.8 ps
+   * - ``ring_clk`` insertion at SS (largest)
+     - 168.1 ps
+     - 85.2 ps
+   * - clock to ``m_axis_tdata[55]``, smallest load and slew, larger edge, SS / FF
+     - 427.4 / 220.1 ps
+     - 270.7 / 158.8 ps
+   * - clock to ``scan_out[0]``, SS / FF
+     - 565.9 / 281.9 ps
+     - 381.6 / 212.9 ps
+   * - ``m_axis_tready`` setup and hold, SS
+     - 283.5 ps, 120.5 ps
+     - 98.3 ps, 57.3 ps
+   * - ``pix_valid`` setup and hold, SS
+     - -88.4 ps, 134.1 ps
+     - 41.7 ps, 12.1 ps
+   * - static drop, VDD / VSS, at the workload's power
+     - 1.39% / 1.55% (800 MHz, R11)
+     - 1.19% / 1.35% (8.34 / 9.47 mV)
+
+The grade's clock network is LVT, as in releases 1.0 and 1.1, so its clock is earlier than release 1.2's
+and its clock-to-output arcs shorter. A top that balanced its tree to release 1.2's models must balance
+it again to the grade's. ``pix_valid`` needs 41.7 ps of setup at SS where release 1.2 needed none
+(-88.4 ps), and the other pixel inputs follow it, so at 1 GHz the receiver's launch must leave the pixel
+bus settled 42 ps before the edge at the block's pin within the 500 ps budget. Every port meets its
+budget in the grade's sign-off.
+
+Supply
+~~~~~~
+
+The grid is release 1.2's: the same M5, M8 and M9 straps at the same positions, and the M9 straps are
+the supply pins as before. Only the two line buffers' own M5 straps run at half the pitch (1.28 um),
+which doubles the cuts between their M4 supply pins and M8. Their centres are where release 1.0's drop
+peaks, and at 1 GHz, with the memories' stated powers scaled by 1000/800, the grade's drop stays under
+that of the 800 MHz block: 1.19% (8.34 mV) of VDD and 1.35% (9.47 mV) of VSS at the workload's power,
+fed at the M9 straps (run R19), both worst at the western line buffer as before. The requirements allow
+2.5% on each rail for the whole path from the bumps, so the chip's grid from the bumps to the grade's M9
+pins has 1.15% of the supply left on the worse rail, against 0.95% with the 800 MHz block. The
+memories' powers are the stated 4.375 mW for each 2048x39 macro and 1.875 mW for each 64x64 macro, so
+these figures are estimates.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 31 spare groups for metal-only changes, 372 cells (0.88% of the standard cells),
+one on each point of a 25 um grid over the core that has free sites within reach, outside the 2 um halos
+and the channels between the memories. Each group stands in one row and holds, left to right, a TIELO,
+INVx2, BUFx2, NAND2x1, NOR2x1, an SDFHx1, AOI21x1, OAI21x1, a second SDFHx1, XOR2x1, an RVT HB1xp67 hold
+cell and a TIEHI, all LVT but the hold cell. Their instances are named ``spare_G_N`` (group G, position
+N) and are fixed in place. The gates and the hold cell have their inputs on the group's TIELO
+(net ``spare_G_low``) and their outputs open; the TIEHI's output is open. The two flip-flops take the
+ungated ``clk`` from the tree, ``scan_en`` and D from the TIELO, and are links of the nearest scan chain:
+the 15 chains of the pixel domain hold 654 or 655 bits, against 650 (654 for chain 14) in release 1.2,
+and chain 15 is unchanged at 244. No logic cell outside the channels lies
+more than 22.8 um from a group (``make grade_spares``); the cells in the channels between the memories are
+up to 167 um from one. ``doc/layout_grade_1ghz_spares.png`` shows the groups.
+
 Hand-off views
 --------------
 

@@ -170,3 +170,21 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,352 (6,562 cells, 20,790 macros)
      - r17_release_1_2_clean_run.rst
+   * - R18
+     - 1 GHz grade: release 1.0's layout timed at 1.0 ns, synthesis at 1.0 ns, a trial layout
+     - -155.7 (release 1.0 at 1.0 ns)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,173 (synthesis)
+     - r18_grade_analysis.rst
+   * - R19
+     - 1 GHz grade: three layouts with spare groups; make grade_signoff --record on the third, SIGNOFF PASS
+     - +40.8
+     - 0
+     - +8.4 (FF)
+     - 0 after 5 congestion rounds
+     - 0
+     - 27,608 (6,818 cells, 20,790 macros)
+     - r19_grade_layout.rst

@@ -171,3 +171,47 @@ exit 1 for a flipped bit 54 in a ``commits`` expect line (``DIFFERENCE commits.e
 [54] changed outside the allowed tdata bits``), for a changed script, a missing file, an edited rather
 than appended ``rows.hex`` and a changed tuser bit, and exit 2 for an unparsable line, a missing folder
 and ``--bits 64``.
+
+1 GHz grade
+-----------
+
+With the grade, CI also builds the grade's copy, runs its model tests and the case comparison, runs
+sign-off's lock, design and bench checks on it (``make grade_check``), places it and runs ``signoff run
+--early`` on the placed DEF (``make grade_early``). The grade's own scripts were each seen to fail on a bad
+input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - exit
+     - lines that flagged it
+   * - ``scripts/spare_report.py``
+     - release 1.2's final DEF, which has no spares
+     - 1
+     - ``spare_report: FAULT no spare cells in the layout``
+   * - ``scripts/spare_report.py``
+     - the grade's DEF with ``spare_3_5``'s D pin taken off its tie net
+     - 1
+     - ``spare_report: FAULT spare_3_5 D is not tied``
+   * - ``scripts/spare_report.py``
+     - the first layout of the grade (R19, attempt 1)
+     - 1
+     - ``spare_report: FAULT a logic cell lies 28.0 um from the nearest group``
+   * - ``scripts/period_analysis.tcl``
+     - a parasitics file that does not exist
+     - 1
+     - ``period_analysis: no parasitics /tmp/none.spef``
+   * - ``scripts/port_arcs.py``
+     - a port that the timing model lacks
+     - 1
+     - ``port_arcs: views/release_1_2/height_engine_ss.lib: no arc of nosuchport``
+   * - ``scripts/check_floorplan.py``
+     - the grade's placed DEF against a target of 53.0% within 0.1 point
+     - 1
+     - ``utilization_pct 53.25 (target 53.00 +- 0.1) MISS``
+   * - ``flow/floorplan.tcl``, pins from ``PIN_SOURCE_DEF``
+     - release 1.0's placed DEF, whose ``clk`` pin is FIXED, before the floorplan accepted that status
+     - 1
+     - ``floorplan: cannot read the pin clk of .../place/height_engine.def``

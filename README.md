@@ -8,7 +8,8 @@ rows, differentiated along the row with a 9-tap Savitzky-Golay filter, and searc
 one per row along the line, with spatial and temporal costs, and a backtrack after the frame sends the
 profile as 1,024 AXI4-Stream beats. A byte-wide register ring on its own clock sets windows, thresholds and
 cost weights. The block is flat, in ASAP7 at 800 MHz, with eight SRAM macros: five candidate-slot memories
-and one height history (2048x39), and two line buffers (64x64).
+and one height history (2048x39), and two line buffers (64x64). Release 2.0 is a 1 GHz grade of the same block, a
+layout of its own with the same outline, pins and function.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -50,29 +51,29 @@ estimates.
 
 ## Targets and results
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | source |
-| --- | --- | --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16 |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16 |
-| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.1 TT, +295.7 FF (goal: at least +10 ps at each) | sign-off R11, R13; R16 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +8.7 ps SS, +3.65 ps FF at a flip-flop; memory inputs +23.1 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16 |
-| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | sign-off R11, R13; R16 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 270.1 ps, 46.2 ps over 9,764 sinks (clock network RVT, leaf buffers BUFx10) | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16 |
-| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,231 routed (85 hold cells added, 19,864 swapped to RVT, none moved) | R05, R09, R13; R16 |
-| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | sign-off goal and `make utilization`, R11; R13; R16 |
-| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | `scripts/check_floorplan.py` in CI; R13; R16 |
-| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | sign-off R11, R13 (routing); R16 |
-| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 300 nets, and the repair's | `make route_global`, R10; R13; R16 |
-| SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | `make vt-mix` on the routed DEF, R11, R13; R16 |
-| trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16 |
-| padding violations | 0 | 0 | 0 | 0 | the same |
-| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | 0; the abstract equals release 1.1's | the same, and `make lef` |
-| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | sign-off R11, R13; R16 |
-| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16 |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | `make four-state`, R11; R13; R16 |
-| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.646 mW, 5.66% below | sign-off R14, R16 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | R03, R11, R13; R16 |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | 1 GHz grade (R19) | source |
+| --- | --- | --- | --- | --- | --- | --- |
+| throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | 65,536 (15,259 profiles/s at 1 GHz) | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16; R19 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16; R19 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.1 TT, +295.7 FF (goal: at least +10 ps at each) | 1.0 ns at SS: +40.8 ps SS, +124.0 TT, +168.3 FF (goal: at least +10 ps at SS) | sign-off R11, R13; R16; R19 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +8.7 ps SS, +3.65 ps FF at a flip-flop; memory inputs +23.1 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16; R19 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | sign-off R11, R13; R16; R19 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 270.1 ps, 46.2 ps over 9,764 sinks (clock network RVT, leaf buffers BUFx10) | 195.6 ps, 27.4 ps over 9,826 sinks | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16; R19 |
+| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,231 routed (85 hold cells added, 19,864 swapped to RVT, none moved) | 36,114 synthesized, 42,460 routed, of which 372 spare cells; taps excluded | R05, R09, R13; R16; R19 |
+| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.2); 53.25% on the synthesized netlist, band 53.3 +- 1 | sign-off goal and `make utilization`, R11; R13; R16; R19 |
+| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | release 1.2's pins and pin order (frozen check); the same macro places | `scripts/check_floorplan.py` in CI; R13; R16; R19 |
+| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | the same | sign-off R11, R13 (routing); R16; R19 |
+| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 300 nets, and the repair's | 0 tracks after 5 congestion rounds | `make route_global`, R10; R13; R16; R19 |
+| SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | 2.85% (own limit 10%) | `make vt-mix` on the routed DEF, R11, R13; R16; R19 |
+| trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16; R19 |
+| padding violations | 0 | 0 | 0 | 0 | 0 | the same; R19 |
+| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | 0; the abstract equals release 1.1's | 0 | the same, and `make lef`; R19 |
+| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | sign-off R11, R13; R16; R19 |
+| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | 15 chains of 654 or 655 with the spare flip-flops, one of 244; all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16; R19 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | the same | `make four-state`, R11; R13; R16; R19 |
+| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.646 mW, 5.66% below | 22.490 mW at 1 GHz, no target (release 1.2 scaled to 1 GHz: 20.803 mW) | sign-off R14, R16; R19 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 1.1's design | R03, R11, R13; R16; R19 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16; R19 |
 
 Figures come from the runs recorded in `runs/`; each record names its commit. The requirements planned
 about 50,000 standard cells; at K = 5, the top of the accepted range, the block has 40,031, of which
@@ -134,6 +135,40 @@ The standard cells draw 16.646 mW against release 1.1's 17.645 mW at TT on the w
 `doc/integration.rst` lists what changes for the chip team, chiefly the later clock, and
 `doc/layout_release_1_2_hold_cells.png` shows the hold cells (green) at the memories' pins.
 
+## Release 2.0: the 1 GHz grade
+
+Release 2.0 is a faster grade of the same block, for a sensor of 8 Gpixel/s: `clk` at 1.0 ns at SS
+(15,259 profiles per second per camera), with release 1.1's function and every other target of the
+specification unchanged in absolute terms. Its locked limits are `signoff/height_engine_1ghz.limits.toml`
+and its sign-off configuration `signoff/height_engine_1ghz.toml`.
+
+Release 1.0's layout timed at 1.0 ns misses at 657 ends, by up to 155.7 ps, in the group tracker, the
+path-cost unit, the ready cone of the output, the derivative filter and the dividers
+(`runs/r18_grade_analysis.rst`, `make grade_analysis`). Synthesis at 1.0 ns and the flow's repair meet
+all of them, so the grade keeps release 1.1's RTL unchanged: no cycle at a port moves and the latency
+stays 2,370 cycles. A plan to cut the ready cone in the RTL was reviewed and not carried out; the design
+review lists its findings.
+
+The grade is built by the same flow scripts in a patched copy (`grade/grade.mk`): `make grade_tree`
+applies `eco/release_1_1.patch` and `grade/grade_1ghz.patch` (the constraints, where
+`constraints/period.sdc` sets the period, and the design description), and the copy's own make flow
+builds the layout into `build/grade_1ghz/build/` with `grade/settings_1ghz.tcl` as its settings file,
+RVT added to synthesis, and the pins of release 1.0's placed DEF (`PIN_SOURCE_DEF`), which release 1.2
+keeps. The settings add the grade's hold margins (6 ps at FF at every end and 20 ps at the memory inputs
+at sign-off), the spare groups (`flow/spares.tcl`) and denser M5 straps over the line buffers, where the
+drop peaks. `make grade_gds`, `make grade_views`, `make grade_layout_checks`, `make grade_equiv`, `make
+grade_signoff`, `make grade_memory_hold`, `make grade_timing` and `make grade_analysis` follow, and
+`make grade_release_views` copies the abstract and timing models into `views/grade_1ghz/`.
+`doc/layout_grade_1ghz_spares.png` shows the spare groups, and `doc/integration.rst` what differs for
+the chip team.
+
+The grade's sign-off passed (R19: `SIGNOFF PASS height_engine_1ghz: 30 passed`): setup +40.8 ps at SS, the
+worst end on the path from `m_axis_tready`, hold +8.4 ps at FF and 24.51 ps at the memory inputs, drop
+1.19% of VDD and 1.35% of VSS, and the frozen pins, pin order and outline of release 1.2
+(`runs/r19_grade_layout.rst`). It carries 31 spare groups, 372 cells, for metal-only changes. Its
+standard cells draw 22.490 mW at TT on the workload, 8.1% more than release 1.2's scaled to 1 GHz, because
+its flip-flops and clock network stay LVT.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -145,10 +180,11 @@ The standard cells draw 16.646 mW against release 1.1's 17.645 mW at TT on the w
 | `tests/` | model tests, generated bench cases (`tests/cases/`), scan-shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
 | `flow/` | one layout script per stage, settings by stage, view scripts |
-| `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks, memory-input hold) and the hold-cell counts |
-| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/` and `views/release_1_2/`, of releases 1.1 and 1.2 (`make eco_release_views`, `make power_release_views`) |
+| `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks, memory-input hold, spare groups), the hold-cell counts, the timing by unit at another period, port arcs of the timing models and power by class |
+| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/`, `views/release_1_2/` and `views/grade_1ghz/`, of releases 1.1, 1.2 and the 1 GHz grade (`make eco_release_views`, `make power_release_views`, `make grade_release_views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, and the locked limits |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1, 1.2 and the 1 GHz grade, and the locked limits of both clock grades |
+| `grade/` | the 1 GHz grade: its patch, settings file, make include and picture script |
 | `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include; release 1.2: the power analysis, the swap and hold-cell ECO, its finish and its make include |
 | `doc/` | specification, interface, integration notes and the design review, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -158,8 +194,11 @@ The standard cells draw 16.646 mW against release 1.1's 17.645 mW at TT on the w
 The test command is `bash .ci/run`, which runs `make ci`: the model tests, `signoff run
 signoff/height_engine.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the
 equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the
-floorplan check, and for release 1.1 the patched copy's model tests and case comparison with `signoff run
-signoff/height_engine_1_1.toml --only lock,design,bench,coverage` (`make eco_check`).
+floorplan check, for release 1.1 the patched copy's model tests and case comparison with `signoff run
+signoff/height_engine_1_1.toml --only lock,design,bench,coverage` (`make eco_check`), and for the 1 GHz
+grade its copy's model tests and case comparison with `signoff run signoff/height_engine_1ghz.toml --only
+lock,design,bench` (`make grade_check`; coverage is release 1.1's, whose RTL the grade keeps, and is left
+to the whole sign-off) and its placement with `signoff run --early` (`make grade_early`).
 
 The project needs the installed tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3
 with NumPy and pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
@@ -175,8 +214,12 @@ utilization, rule and clock figures, clock figures at each corner, the LEF track
 any of them fails. It then builds release 1.1 on that database and runs its sign-off and its own checks
 (scan shift through the ECO netlist, four-state on the patched RTL and the ECO netlist, Vt mix, rule and
 clock figures, the equivalence proof of the ECO netlist against the patched RTL), and release 1.2 on
-release 1.1's database with the same checks, the memory-input hold check and the power comparison. `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets the sign-off
-command's jobs apart from the layout's pinned `THREADS`.
+release 1.1's database with the same checks, the memory-input hold check and the power comparison, and
+finally the 1 GHz grade, whose layout is built beside release 1.0's, with its sign-off, its own checks (the
+same as release 1.0's, the memory-input hold check, the spare report and the equivalence of its netlist
+with its RTL) and the timing by unit at 1.0 ns of release 1.0 and of the grade. `SIGNOFF_FLAGS=--release`
+runs the release bars, and `SIGNOFF_JOBS` sets the sign-off command's jobs apart from the layout's pinned
+`THREADS`.
 
 ## Open items
 
@@ -198,6 +241,21 @@ command's jobs apart from the layout's pinned `THREADS`.
   (each fails the bench). Two review draws on the patched design left six survivors in release 1.0's
   logic that no input can expose, by reasons worked from the RTL and not proved (R13).
 - Release 1.1: the ECO's repair step was not exercised, since the routed ECO database missed nothing.
+- 1 GHz grade: the spare groups are not listed in the sign-off configuration's allow list, as the plan
+  asked, because sign-off's structure check reads the synthesized netlist, which holds no spares, and
+  fails an entry that matches nothing (R19, attempt 2). `scripts/spare_report.py` holds every group to its
+  mix and ties instead.
+- 1 GHz grade: no spare group stands in the channels between the memories, where 7,550 logic cells lie up
+  to 167 um from the nearest group.
+- 1 GHz grade: its standard cells draw 8.1% more than release 1.2 scaled to 1 GHz, because its flip-flops
+  and clock network are LVT; no power pass like release 1.2's was made on it. Its memory-input hold margin
+  rests on the same kit flip-flop analogy as release 1.2's, and its hold at FF (+8.4 ps) leaves 2.4 to
+  4.4 ps after the 4 to 6 ps that flat chip timing takes.
+- 1 GHz grade: the drop's gain from the denser line-buffer straps is shown against release 1.0 at 800 MHz,
+  not against a layout of the grade with the stock straps (R19).
+- 1 GHz grade: a plan to cut the `m_axis_tready` cone in the RTL was reviewed and not carried out, since
+  the unchanged RTL met timing. One finding of that review, a backtrack start in the cycle in which the
+  offered beat is accepted (G1.1), describes released behaviour that no bench run exercises.
 - The gate-level four-state run prints its pixel signature as `xxxxxxxx` on both releases' netlists:
   `scan_out[15]` is unknown until the third ring clock edge with reset held, and the bench folds
   `scan_out` into that signature. No output is unknown after reset (R13).

@@ -683,6 +683,19 @@ grade is a new layout from synthesis with the pins, pin order and outline of
 release 1.2, and 31 spare groups for later metal-only changes (see the
 integration notes). Its sign-off configuration is signoff/height_engine_1ghz.toml.
 
+The macros keep release 1.0's places, because the data flow at 1 GHz gives no
+reason to move them: the worst ends at the memories keep 190 ps (history) and
+200 ps (slots) of setup slack at SS (runs/r19_grade_layout.rst). The grade's
+threshold voltages follow one plan. LVT is the base, for the flip-flops, the
+clock gates and the clock tree; synthesis maps the logic to RVT wherever slack
+allows; SLVT goes only where synthesis or the repair needs it, bounded by the
+grade's own limit of 10% of the instances, well below the specification's 28%.
+The utilization band of the grade is derived from its own synthesis at 1.0 ns:
+cells and macros of 26,381.7 um2 fill 53.25% of the fixed core, 0.25 points
+above release 1.0's 53.00% (the faster logic is 0.5% larger), so the floorplan
+check holds the grade's netlist to 53.3% within the release's band of one
+point.
+
 In the output unit a backtrack start takes effect from the cycle after
 ``profile_start``. A beat that is loaded into the output register in the cycle
 of the start, because the offered beat is accepted then, is an ordinary beat,

@@ -215,3 +215,6 @@ input:
      - release 1.0's placed DEF, whose ``clk`` pin is FIXED, before the floorplan accepted that status
      - 1
      - ``floorplan: cannot read the pin clk of .../place/height_engine.def``
+
+A whole CI run on a fresh clone of commit dda54bd, with an empty home folder, passed in 17 minutes 33
+seconds of wall time, while a release run shared the machine.

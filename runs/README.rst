@@ -188,3 +188,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,608 (6,818 cells, 20,790 macros)
      - r19_grade_layout.rst
+   * - R20
+     - releases 1.0, 1.1, 1.2 and the 1 GHz grade: clean checkout, make signoff --release, SIGNOFF PASS for all four
+     - +40.8 (grade)
+     - 0
+     - +8.4 (FF, grade)
+     - 0 after 5 congestion rounds (grade)
+     - 0
+     - 27,608 (6,818 cells, 20,790 macros; grade)
+     - r20_grade_clean_run.rst

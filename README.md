@@ -18,12 +18,14 @@ logic in the L above and west of them, the two line buffers in a step above the 
 row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of run R02.
 
 **Status: signed off. Release 1.0 is commit f3b33b9; release 1.1, which adds the fusion-conflict flag
-as an ECO on release 1.0's routed database, is commit ae2c2db; and release 1.2, which recovers
-standard-cell power on release 1.1's routed database, is commit a006b81.** A clean checkout of a006b81
-ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 130 minutes: `SIGNOFF PASS
-height_engine: 30 passed` for release 1.0 and `SIGNOFF PASS height_engine_1_1: 32 passed` for release
-1.1, whose final DEFs are byte-identical to R14's, `SIGNOFF PASS height_engine_1_2: 31 passed` for
-release 1.2, and "make signoff: every step passed" (`runs/r17_release_1_2_clean_run.rst`).
+as an ECO on release 1.0's routed database, is commit ae2c2db; release 1.2, which recovers standard-cell
+power on release 1.1's routed database, is commit a006b81; and release 2.0, the 1 GHz grade, a new
+layout of release 1.1's function with the same outline and pins, is commit 47a5b42.** A clean checkout
+of 47a5b42 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 127 minutes:
+`SIGNOFF PASS height_engine: 30 passed`, `SIGNOFF PASS height_engine_1_1: 32 passed` and `SIGNOFF PASS
+height_engine_1_2: 31 passed`, whose final DEFs are byte-identical to R17's, `SIGNOFF PASS
+height_engine_1ghz: 31 passed` for the grade, and "make signoff: every step passed"
+(`runs/r20_grade_clean_run.rst`). Release 1.2's run was R17 (`runs/r17_release_1_2_clean_run.rst`).
 
 Release 1.0: a clean checkout of f3b33b9 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build
 folder in 38 minutes and gave `SIGNOFF PASS` (30 checks passed in the `func` and `shift` modes at SS, TT
@@ -162,7 +164,8 @@ grade_signoff`, `make grade_memory_hold`, `make grade_timing` and `make grade_an
 `doc/layout_grade_1ghz_spares.png` shows the spare groups, and `doc/integration.rst` what differs for
 the chip team.
 
-The grade's sign-off passed (R19: `SIGNOFF PASS height_engine_1ghz: 30 passed`): setup +40.8 ps at SS, the
+The grade's sign-off passed (R19: `SIGNOFF PASS height_engine_1ghz: 30 passed`, and with the release bars,
+its goals and its record check in the clean run R20, 31 passed): setup +40.8 ps at SS, the
 worst end on the path from `m_axis_tready`, hold +8.4 ps at FF and 24.51 ps at the memory inputs, drop
 1.19% of VDD and 1.35% of VSS, and the frozen pins, pin order and outline of release 1.2
 (`runs/r19_grade_layout.rst`). It carries 31 spare groups, 372 cells, for metal-only changes. Its

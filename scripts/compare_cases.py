@@ -5,6 +5,8 @@ from pathlib import Path
 
 WORD = re.compile(r"[0-9a-fA-F]{21}")
 TDATA_BITS = 64
+TLAST_BIT = 80
+TEMPORAL_OFF_FRAMES = 2
 
 
 class BadInput(Exception):
@@ -36,12 +38,94 @@ def flag_count(entries, mask):
     return sum(1 for entry in entries if isinstance(entry, int) and entry & mask)
 
 
-def compare_expect(name, before, after, mask):
+# complete frames and pixel resets of a run script
+
+def complete_frames(path):
+    """Segments between pixel resets: the script lines and tags of the frames fed whole, and whether
+    expect_cut marks the profile of the last of them as cut by the reset that ends the segment."""
+    segments = [{"frames": [], "cut": False}]
+    cut_marked = False
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        command = words[0]
+        if command in ("frame", "frame_gaps"):
+            if len(words) < 3 or not words[2].isdigit():
+                raise BadInput(f"{path}:{number}: unreadable frame command: {line!r}")
+            options = dict(zip(words[3::2], words[4::2])) if command == "frame" else {}
+            whole = options.get("rows", "1024") == "1024" and options.get("skip", "0") == "0"
+            if whole:
+                segments[-1]["frames"].append((number, int(words[2])))
+        elif command == "expect_cut":
+            cut_marked = True
+        elif command == "pixel_reset":
+            segments[-1]["cut"] = cut_marked
+            cut_marked = False
+            segments.append({"frames": [], "cut": False})
+    if cut_marked:
+        raise BadInput(f"{path}: expect_cut without a pixel reset after it")
+    return segments
+
+
+def profiles_of(path, entries):
+    """Beat line numbers and frame tag of each profile in an expect file."""
+    profiles = []
+    lines = []
+    for number, entry in enumerate(entries, 1):
+        if isinstance(entry, str):
+            continue
+        lines.append(number)
+        if entry >> TLAST_BIT & 1:
+            profiles.append((lines, entries[lines[0] - 1] >> 64 & 0xF))
+            lines = []
+    if lines:
+        raise BadInput(f"{path}:{lines[0]}: the last profile has no beat with tlast")
+    return profiles
+
+
+def temporal_off_lines(script, expect, entries):
+    """Line numbers of the expect file whose beats belong to the first two complete frames after a reset.
+
+    Profiles come in the order their frames complete, and a pixel reset cuts at most the last one before
+    it, so each whole frame of the script is matched to the next profile by its tag."""
+    profiles = profiles_of(expect, entries)
+    off = set()
+    index = 0
+    for segment in complete_frames(script):
+        frames = segment["frames"]
+        if segment["cut"]:
+            if not frames:
+                raise BadInput(f"{script}: expect_cut before a pixel reset with no complete frame before it")
+            frames = frames[:-1]
+        for order, (number, tag) in enumerate(frames):
+            if index == len(profiles):
+                raise BadInput(f"{expect}: no profile for the frame of tag {tag} at {script}:{number}")
+            lines, profile_tag = profiles[index]
+            if profile_tag != tag:
+                raise BadInput(f"{expect}:{lines[0]}: profile {index + 1} has tag {profile_tag}, but the frame "
+                               f"it belongs to, at {script}:{number}, has tag {tag}")
+            if order < TEMPORAL_OFF_FRAMES:
+                off.update(lines)
+            index += 1
+    if index != len(profiles):
+        lines, tag = profiles[index]
+        raise BadInput(f"{expect}:{lines[0]}: profile {index + 1} (tag {tag}) belongs to no complete frame")
+    return off, len(profiles)
+
+
+def compare_expect(name, before, after, mask, temporal=None):
+    """temporal: (tdata bit of the no-temporal-reference flag, script of the run)"""
     old = parse_expect(before)
     new = parse_expect(after)
     beats = sum(1 for entry in new if isinstance(entry, int))
     if len(old) != len(new):
         return [f"{name}: {len(old)} lines before, {len(new)} after"], None
+    off = set()
+    flag = 0
+    if temporal:
+        flag = 1 << temporal[0]
+        off, _ = temporal_off_lines(temporal[1], before, old)
     problems = []
     changed = 0
     for number, (first, second) in enumerate(zip(old, new), 1):
@@ -49,14 +133,33 @@ def compare_expect(name, before, after, mask):
             if first != second:
                 problems.append(f"{name}:{number}: line {first!r} became {second!r}")
             continue
+        allowed = mask | (flag if number in off else 0)
         difference = first ^ second
-        if difference & ~mask:
-            bits = [bit for bit in range(84) if (difference & ~mask) >> bit & 1]
-            problems.append(f"{name}:{number}: bits {bits} changed outside the allowed tdata bits")
+        if difference & ~allowed:
+            bits = [bit for bit in range(84) if (difference & ~allowed) >> bit & 1]
+            where = " of a temporal-on frame's profile" if flag & difference & ~allowed else ""
+            problems.append(f"{name}:{number}: bits {bits} changed outside the allowed tdata bits{where}")
+        elif number in off and not second & flag:
+            problems.append(f"{name}:{number}: bit {temporal[0]} is 0 in the profile of a temporal-off frame")
         elif difference:
             changed += 1
-    summary = f"{name}: {beats} lines, {changed} with a changed flag, {flag_count(new, mask)} flag-1 beats"
+    summary = f"{name}: {beats} lines, {changed} with a changed flag, {flag_count(new, mask | flag)} flag-1 beats"
+    if temporal:
+        summary += f", {len(off)} in temporal-off profiles"
     return problems, summary
+
+
+def check_new_expect(name, path, flag_bit, script):
+    # a run that release 2.0 lacks: the flag is set exactly on the beats of temporal-off profiles
+    entries = parse_expect(path)
+    off, profiles = temporal_off_lines(script, path, entries)
+    problems = []
+    for number, entry in enumerate(entries, 1):
+        if isinstance(entry, int) and bool(entry >> flag_bit & 1) != (number in off):
+            state = "temporal-off" if number in off else "temporal-on"
+            problems.append(f"{name}:{number}: bit {flag_bit} is {entry >> flag_bit & 1} in the profile of a "
+                            f"{state} frame")
+    return problems, f"{len(off)} beats in temporal-off profiles of {profiles}"
 
 
 def compare_rows(name, before, after):
@@ -86,7 +189,7 @@ def parse_bits(text):
     return mask
 
 
-def compare(before, after, mask):
+def compare(before, after, mask, flag_bit=None):
     for folder in (before, after):
         if not folder.is_dir():
             raise BadInput(f"{folder}: no such folder")
@@ -103,7 +206,10 @@ def compare(before, after, mask):
             problems.append(f"{name}: missing from {after}")
             continue
         if name.name.endswith(".expect.hex"):
-            found, summary = compare_expect(name, before / name, after / name, mask)
+            temporal = None
+            if flag_bit is not None:
+                temporal = (flag_bit, before / name.with_name(name.name.replace(".expect.hex", ".script")))
+            found, summary = compare_expect(name, before / name, after / name, mask, temporal)
         elif name.name == "rows.hex":
             found, summary = compare_rows(name, before / name, after / name)
         else:
@@ -113,17 +219,24 @@ def compare(before, after, mask):
             summaries.append(summary)
 
     # files only in after are new runs, read so a bad line still stops the comparison
+    flag = 0 if flag_bit is None else 1 << flag_bit
     for name in sorted(set(new_files) - set(old_files)):
         if name.name.endswith(".expect.hex"):
             entries = parse_expect(after / name)
             beats = sum(1 for entry in entries if isinstance(entry, int))
-            summaries.append(f"{name}: new, {beats} lines, {flag_count(entries, mask)} flag-1 beats")
+            summary = f"{name}: new, {beats} lines, {flag_count(entries, mask | flag)} flag-1 beats"
+            if flag_bit is not None:
+                script = after / name.with_name(name.name.replace(".expect.hex", ".script"))
+                found, placed = check_new_expect(name, after / name, flag_bit, script)
+                problems += found
+                summary += f", {placed}"
+            summaries.append(summary)
         else:
             summaries.append(f"{name}: new, {len(read_lines(after / name))} lines")
 
     for name in new_files:
         if name.name.endswith(".expect.hex"):
-            total += flag_count(parse_expect(after / name), mask)
+            total += flag_count(parse_expect(after / name), mask | flag)
     return problems, summaries, total
 
 
@@ -131,12 +244,23 @@ def main():
     parser = argparse.ArgumentParser(description="compare two folders of bench cases")
     parser.add_argument("--before", required=True, type=Path)
     parser.add_argument("--after", required=True, type=Path)
-    parser.add_argument("--bits", required=True, help="tdata bits that may change, e.g. 55 or 53,55")
+    parser.add_argument("--bits", help="tdata bits that may change, e.g. 55 or 53,55")
+    parser.add_argument("--no-temporal-bit", type=int, metavar="BIT",
+                        help="tdata bit of the no-temporal-reference flag: it may change only in the profiles "
+                             "of the first two complete frames after each pixel reset, and is 1 on their beats")
     arguments = parser.parse_args()
+    if arguments.bits is None and arguments.no_temporal_bit is None:
+        parser.error("give --bits, --no-temporal-bit or both")
 
+    flag_bit = arguments.no_temporal_bit
+    allowed = ",".join(text for text in (arguments.bits, None if flag_bit is None else
+                                         f"{flag_bit} (temporal-off profiles)") if text)
     try:
-        mask = parse_bits(arguments.bits)
-        problems, summaries, total = compare(arguments.before, arguments.after, mask)
+        mask = parse_bits(arguments.bits) if arguments.bits is not None else 0
+        if flag_bit is not None:
+            if not 0 <= flag_bit < TDATA_BITS or mask >> flag_bit & 1:
+                raise BadInput(f"--no-temporal-bit {flag_bit}: a tdata bit 0 to {TDATA_BITS - 1} not in --bits")
+        problems, summaries, total = compare(arguments.before, arguments.after, mask, flag_bit)
     except BadInput as error:
         print(f"BAD INPUT: {error}")
         return 2
@@ -147,9 +271,9 @@ def main():
     if problems:
         for problem in problems:
             print(f"DIFFERENCE {problem}")
-        print(f"CASES DIFFER: {len(problems)} difference(s) outside tdata bits {arguments.bits}")
+        print(f"CASES DIFFER: {len(problems)} difference(s) outside tdata bits {allowed}")
         return 1
-    print(f"CASES MATCH: only tdata bits {arguments.bits} changed")
+    print(f"CASES MATCH: only tdata bits {allowed} changed")
     return 0
 
 

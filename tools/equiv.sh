@@ -1,5 +1,7 @@
 #!/bin/bash
-# usage: tools/equiv.sh LAYOUT.def|NETLIST.v SYNTH_FOLDER WORK_FOLDER THREADS
+# usage: tools/equiv.sh LAYOUT.def|NETLIST.v SYNTH_FOLDER WORK_FOLDER THREADS [RENAMES]
+# RENAMES: instances of the layout that take another name in the compared copy, a pair a line (spare
+# flip-flops that hold a change's new registers take the registers' names, so that eqcheck pairs them)
 set -euo pipefail
 
 layout=$(realpath "$1")
@@ -34,6 +36,10 @@ else
 fi
 
 # The scan outputs are not functional, so they leave both designs and scan_en is held low in the job.
+if [[ $# -ge 5 ]]; then
+    python3 "$root/tools/rename_instances.py" "$5" "$work/netlist/layout.v" "$work/netlist/renamed.v"
+    mv "$work/netlist/renamed.v" "$work/netlist/layout.v"
+fi
 python3 "$root/tools/remove_output.py" scan_out "$work/netlist/layout.v" "$work/netlist/height_engine.v"
 sources=(rtl/height_engine_pkg.sv)
 for file in rtl/*.sv; do

@@ -95,7 +95,7 @@ floorplan_check: place
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check -j $(THREADS)
 
-ci: test check place equiv early floorplan_check eco_check grade_check grade_early
+ci: test check place equiv early floorplan_check eco_check grade_check grade_early r21_check
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv signoff/early signoff/check)
@@ -107,6 +107,7 @@ include flow/back_end.mk
 include eco/eco.mk
 include eco/power.mk
 include grade/grade.mk
+include eco/release_2_1.mk
 
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
 # own checks; every step runs, and the target fails at the end if any of them failed. Release 1.0's layout
@@ -132,6 +133,9 @@ signoff:
 	done; \
 	for step in grade_gds grade_views grade_layout_checks grade_equiv grade_signoff grade_memory_hold grade_timing \
 	  grade_analysis; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in r21_test r21_gds r21_views r21_layout_checks r21_equiv r21_signoff r21_memory_hold r21_timing; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -56,11 +56,12 @@ R21_VARIABLES = BUILD=$(R21_BUILD) FLOW_SETTINGS=grade/settings_1ghz.tcl SYNTH_F
   THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 r21_make = $(MAKE) --no-print-directory -C $(R21_TREE) $(R21_VARIABLES)
 R21_SYNTH = $(R21_BUILD)/synth/$(DESIGN).v
-R21_FINISH = $(R21_BUILD)/finish
+# the change's layout and views stand outside the copy's build folder, whose own flow would build a layout there
+R21_FINISH = $(abspath $(R21_DIR))/finish
 R21_ODB = $(R21_FINISH)/$(DESIGN).odb
 R21_DEF = $(R21_FINISH)/$(DESIGN).def
 R21_GDS = $(R21_FINISH)/$(DESIGN).gds
-R21_VIEWS = $(R21_BUILD)/views
+R21_VIEWS = $(abspath $(R21_DIR))/views
 R21_RELEASE_VIEWS = views/release_2_1
 R21_CHECKS = $(R21_DIR)/checks
 R21_SETTINGS = grade/settings_1ghz.tcl
@@ -166,10 +167,10 @@ r21_layout_checks: r21_views
 	@mkdir -p $(R21_CHECKS)
 	@failed=""; \
 	python3 scripts/rule_figures.py --def $(R21_DEF) --lef $(RULE_LEFS) || failed="$$failed rule_figures"; \
-	{ BUILD_DIR=$(R21_BUILD) $(r21_env) $(call pnr_run,scripts/clock_figures.tcl,$(R21_FINISH)/clock_figures.log) > /dev/null \
+	{ BUILD_DIR=$(R21_DIR) $(r21_env) $(call pnr_run,scripts/clock_figures.tcl,$(R21_FINISH)/clock_figures.log) > /dev/null \
 	  && grep "^clock_figures:\|^FIGURE" $(R21_FINISH)/clock_figures.log; } || failed="$$failed clock_figures"; \
 	for corner in $(VIEW_CORNERS); do \
-	  { BUILD_DIR=$(R21_BUILD) $(r21_env) CORNER=$$corner CLOCK_SPEF=$(R21_VIEWS)/$(DESIGN)_$$corner.spef \
+	  { BUILD_DIR=$(R21_DIR) $(r21_env) CORNER=$$corner CLOCK_SPEF=$(R21_VIEWS)/$(DESIGN)_$$corner.spef \
 	    $(call pnr_run,scripts/clock_corners.tcl,$(R21_FINISH)/clock_corners_$$corner.log) > /dev/null \
 	    && grep "^clock_corners:" $(R21_FINISH)/clock_corners_$$corner.log; } || failed="$$failed clock_corners_$$corner"; \
 	done; \
@@ -218,3 +219,18 @@ r21_picture: $(R21_DEF) eco/spare_picture.tcl
 	  openroad -gui -no_init -no_splash -exit eco/spare_picture.tcl > $(R21_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(R21_DIR)/picture.log; exit 1; }
 	python3 scripts/shrink_png.py $(R21_DIR)/change_full.png $(R21_DIR)/change.png --factor 2
+
+# the masks: a by-layer XOR of release 2.1's GDS against release 2.0's, every base layer identical, and the
+# power grid above the signal layers too
+r21_masks: $(R21_GDS)
+	@mkdir -p $(R21_CHECKS)
+	python3 scripts/mask_compare.py --before $(GRADE_BUILD)/finish/$(DESIGN).gds --after $(R21_GDS) \
+	  --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --held V7 M8 V8 M9 \
+	  --threads $(THREADS) > $(R21_CHECKS)/mask_compare.log || { cat $(R21_CHECKS)/mask_compare.log; exit 1; }
+	@grep -v "^mask_compare:   " $(R21_CHECKS)/mask_compare.log
+
+# the spares after the change: used by group and type, the mix left, every unused one still tied
+r21_spares: $(R21_DEF)
+	python3 scripts/spare_report.py --release $(GRADE_DEF) --def $(R21_DEF) \
+	  --planned-gates $$(sed -n 's/^spare gates \([0-9]*\),.*/\1/p' $(R21_DIR)/cone/cone.txt) \
+	  --planned-flip-flops $$(sed -n 's/^spare gates [0-9]*, spare flip-flops \([0-9]*\),.*/\1/p' $(R21_DIR)/cone/cone.txt)

@@ -344,6 +344,15 @@ def distance(first, second):
 
 
 def assign(plans, release, places, spares, port_nets, first_place):
+    # nets into the cells that drive output ports: a tap there would slow a port's clock-to-output arc
+    port_feeds = set()
+    for port, direction in release.ports.items():
+        if direction == "output" and port in release.driver:
+            cell = release.driver[port][0]
+            master, pins = release.instances[cell]
+            port_feeds.update(net for pin, net in pins.items() if release.direction(master, pin) == "INPUT")
+    avoided = port_nets | port_feeds
+
     """Spare cells and tap nets for each register's tree, group by group from the output back."""
     assignments = []
     placed_group = {}
@@ -376,14 +385,24 @@ def assign(plans, release, places, spares, port_nets, first_place):
             net = literal.lstrip("~")
             if net in taps:
                 drivers = [places[release.driver[name][0]][1:] for name, _ in taps[net]
-                           if name in release.driver and release.driver[name][0] in places and name not in port_nets]
+                           if name in release.driver and release.driver[name][0] in places and name not in avoided]
                 if drivers:
                     return min(drivers, key=lambda p: distance(p, point))
             return point
 
         # each gate in the group nearest the cell it drives that still has a cell of its kind; the tree of
         # least estimated wire, with ten microns for each gate
+        def usable(node):
+            if node[0] == "literal":
+                literal = names[node[1]]
+                net, polarity = literal.lstrip("~"), "-" if literal.startswith("~") else "+"
+                return net not in taps or any(sign == polarity and name not in avoided and name in release.driver
+                                              for name, sign in taps[net])
+            return all(usable(child) for child in node[1:])
+
         def allocation(tree):
+            if not usable(tree):
+                return None
             taken = {}
             groups = []
             cost = [10.0 * len(tree_gates(tree))]
@@ -431,10 +450,11 @@ def assign(plans, release, places, spares, port_nets, first_place):
             else:
                 net, polarity = literal, "+"
             if net in taps:
-                candidates = [name for name, sign in taps[net] if sign == polarity and name not in port_nets
+                candidates = [name for name, sign in taps[net] if sign == polarity and name not in avoided
                               and name in release.driver]
                 if not candidates:
-                    raise NetlistError(f"{register}: tap {literal} has no net in the release but a port's")
+                    raise NetlistError(f"{register}: tap {literal} has no net in the release but a port's or one "
+                                       f"into a port's driver")
                 return min(candidates, key=lambda name: (distance(places.get(release.driver[name][0], ("", 0, 0))[1:],
                                                                   place), name))
             if net in own:

@@ -21,7 +21,8 @@ GRADE_UTILIZATION = 53.3
 GRADE_VT_LIMIT = 10
 
 # the files that the copy takes from the tree
-GRADE_SOURCES = $(sort $(ECO_SOURCES) $(GRADE_PATCH) $(wildcard flow/* scripts/* tools/* grade/*) eco/design_json.py)
+GRADE_SOURCES = $(sort $(ECO_SOURCES) $(GRADE_PATCH) $(filter-out %/__pycache__,$(wildcard flow/* scripts/* tools/* grade/*)) \
+  eco/design_json.py)
 
 .PHONY: grade_tree grade_test grade_check grade_synth grade_place grade_layout grade_gds grade_views \
   grade_release_views grade_layout_checks grade_equiv grade_memory_hold grade_spares grade_signoff grade_slack \

@@ -8,8 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/release_2_1/build/synth/height_engine.v"
-def = "$build/release_2_1/build/finish/height_engine.def"
-gds = "$build/release_2_1/build/finish/height_engine.gds"
+def = "$build/release_2_1/finish/height_engine.def"
+gds = "$build/release_2_1/finish/height_engine.gds"
 
 # functional mode: the pixel clock at 1 GHz, the ring clock at its own period, scan_en held low
 [[mode]]
@@ -24,11 +24,11 @@ sdc = ["$build/release_2_1/tree/constraints/shift.sdc"]
 # release 2.1's abstract and timing models, committed beside the grade's and built again by make r21_views
 [[rebuilt]]
 committed = "views/release_2_1/height_engine.lef"
-built = "$build/release_2_1/build/views/height_engine.lef"
+built = "$build/release_2_1/views/height_engine.lef"
 
 [[rebuilt]]
 committed = "views/release_2_1/height_engine_*.lib"
-built = "$build/release_2_1/build/views/height_engine_*.lib"
+built = "$build/release_2_1/views/height_engine_*.lib"
 
 [[macro]]
 name = "fakeram7_2048x39"

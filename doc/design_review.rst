@@ -278,3 +278,77 @@ that concern the plan alone lapse with it, and those that concern the released l
      - The specification's Releases section describes the grade: the clock, the profile rate, the base
        release and its sign-off configuration.
      - n/a
+
+Release 2.1
+-----------
+
+Release 2.1 adds the no-temporal-reference flag on ``m_axis_tdata[53]`` to release 2.0, as a metal-only change on
+its spare cells. In the review of the function, the chain of copies from the path-cost unit's temporal_on through
+the backtrack's copy, the output's copy for each history half and the current profile's copy to bit 53 of the
+output register was worked through for the third frame after a pixel reset, an abandoned profile, an aborted frame,
+a reset in mid-profile, a ring reload and scan shift. The review also found that the frozen keep list of the
+sign-off configuration fits a change on spare flip-flops that are already clock sinks, and checked bit 53's
+clock-to-output budget against release 2.0's bit 55, which has 270.7 ps at SS against 335 ps. The review of the
+change's plan gave the findings below. G1.1 stays listed as not covered, since release 2.1 leaves
+release 2.0's output logic unchanged and only adds the flag's path to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Cones traced back to registers and ports, as in release 1.1, would rebuild the output's whole load decode.
+       Release 1.1's cone was 112 gates, and the bit-53 register alone would need about 50 in two-input spare
+       types, while the grade holds 31 NAND2 and 31 NOR2 in all.
+     - serious
+     - Each cone stops at the first nets of release 2.0 with the same function, and equivalence proves these taps.
+       The ECO's report gives the gates of each register before mapping, about three spares each.
+     - the ECO plan's report of gates per register (R21); sign-off equivalence of the routed 2.1 netlist with
+       the 2.1 synthesis (R22)
+   * - E2
+     - The bit-53 register loads with the beat, so a new path starts at ``m_axis_tready``, the block's worst end
+       (+38.5 ps at SS against 335 ps). At 1.0 ns release 1.1's cone from that port missed by about 79 ps and
+       cost the existing ready paths 9 to 11 ps.
+     - serious
+     - The cone takes the existing load-select net, and the hold multiplexer is placed in the spare group nearest
+       the output register bank. The mapped netlist is timed before routing against the 10 ps guard, and a miss
+       that three attempts do not clear is listed as open.
+     - the ECO's estimate before routing (R21); sign-off setup slack at SS against the 10 ps goal (R22)
+   * - E3
+     - A directed bench run for G1.1 cannot be made: the case generator refuses scripts whose outcome depends on
+       cycle timing, and the reference model works at frame level.
+     - serious
+     - Dropped from release 2.1, which leaves release 2.0's output logic unchanged. G1.1 stays listed as not
+       covered.
+     - none; G1.1 stays open
+   * - E4
+     - A hold miss repaired on the flow's extraction can leave ends under the 6 ps sign-off goal at FF, because
+       the flow reads hold up to 3 ps above sign-off, and the grade holds only 31 spare hold cells.
+     - minor
+     - Hold is repaired to the grade's ECO-stage target, 9 ps at FF on the flow's extraction.
+     - sign-off hold goal of 6 ps at FF in both modes (R22)
+   * - E5
+     - If only the patched copy's documents changed, the interface reference would still give
+       ``m_axis_tdata[54:53]`` = 0 for every release.
+     - minor
+     - The specification (Output, Releases), the interface reference's output beat table, the integration notes
+       and the README describe bit 53 as release 2.1's.
+     - a reading of the output beat table
+   * - E6
+     - The RTL and test change of an ECO belongs in a patch under ``eco/``, so that release 2.0's files stay as
+       released.
+     - minor
+     - The RTL, model, case generator, model tests and run list of release 2.1 are one patch under ``eco/``,
+       which make applies to a copy of the grade's tree.
+     - the repository layout
+   * - E7
+     - The plan's own checks left out the memory-input hold check that release 2.0 runs (24.5 ps at FF against
+       20 ps).
+     - minor
+     - The check runs on release 2.1's routed database.
+     - ``make signoff``, its release 2.1 step ``r21_memory_hold`` (R22)

@@ -399,6 +399,79 @@ and chain 15 is unchanged at 244. No logic cell outside the channels lies
 more than 22.8 um from a group (``make grade_spares``); the cells in the channels between the memories are
 up to 167 um from one. ``doc/layout_grade_1ghz_spares.png`` shows the groups.
 
+Release 2.1
+-----------
+
+Release 2.1 sets ``m_axis_tdata[53]`` as the no-temporal-reference flag (see the interface reference). The
+point processor receives a 1 on every beat of a profile whose path was chosen without the temporal cost. These
+are the profiles of the first two complete frames after a pixel reset, power-up included, and their paths follow
+a secondary reflection more easily, so the point processor can weight them. Every other bit, ``m_axis_tlast``,
+``m_axis_tuser``, the cycle of every beat, the latency and the status counters are those of release 2.0.
+
+The change is made in metal only on the routed database of release 2.0, on its spare cells. The cells and
+their places, the clock tree, the pins, the pin order and the outline are release 2.0's, and only connections
+and wires on M1 to M7 change. The top's floorplan, grid, pin access and routing over the block therefore stay
+as they are for the grade. Its views are committed in ``views/release_2_1/``, and ``make r21_views`` builds
+all of them into ``build/release_2_1/views/``. The timing models change, and the top must be timed again
+with them. Its sign-off configuration is ``signoff/height_engine_2_1.toml``.
+
+.. list-table:: Release 2.1 against release 2.0 (views; sign-off R19 and R22; ``make r21_layout_checks``)
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - ``m_axis_tdata[53]``
+     - 0 in every beat
+     - the no-temporal-reference flag, from the same output register, loaded with the beat
+   * - clock to ``m_axis_tdata[53]``, smallest load and slew, larger edge, SS / TT / FF
+     - 266.6 / 195.6 / 157.5 ps (a register that holds 0)
+     - 263.0 / 193.4 / 155.7 ps
+   * - ``m_axis_tready`` setup and hold, SS
+     - 98.3 ps, 57.3 ps
+     - 98.2 ps, 57.3 ps
+   * - LEF abstract
+     - the grade's
+     - the same pins, shapes and obstructions; only the order of the pins in the file differs
+   * - spare cells used, of 372
+     - none
+     - 4 flip-flops, 15 gates, no hold cell
+   * - spare cells left
+     - 31 groups of two flip-flops, seven gates, a hold cell and two ties
+     - 58 flip-flops, 31 INV, 31 BUF, 28 NAND2, 28 NOR2, 29 AOI21, 28 OAI21, 27 XOR2, 31 hold cells
+   * - ``clk`` sinks, insertion and skew at SS
+     - 9,826, 195.6 ps, 27.4 ps
+     - the same
+   * - ``clk`` insertion at TT and FF (largest)
+     - 146.7 ps, 119.8 ps
+     - the same
+   * - ``ring_clk`` insertion at SS (largest)
+     - 85.2 ps
+     - the same
+   * - scan chains
+     - 15 of 654 or 655, one of 244
+     - the same, in the same order
+   * - static drop, VDD / VSS, at the workload's power
+     - 1.19% / 1.35%
+     - the same (sign-off R22)
+
+In release 2.0 the output register behind ``m_axis_tdata[53]`` always holds 0. In release 2.1 it loads the flag
+with every beat and keeps it while the beat is offered. Its hold logic reads the register's inverted output
+and release 2.0's hold and load-select nets of the output register bank, and never the net into the port's
+buffer, so the clock-to-output arc of bit 53 stays within 4 ps of release 2.0's (and 3.6 ps faster at SS, as
+the gate that held it at 0 no longer loads that net). The new path from ``m_axis_tready`` to bit 53 has 71.4 ps
+of setup slack at SS on the flow's extraction; the block's worst path from that input keeps release 2.0's.
+
+The metal-only change leaves every base layer of release 2.0 as it was, so only the metal and via masks that
+changed are made again. The by-layer comparison of the two GDS files (``make r21_masks``) finds every base layer
+and V7, M8, V8 and M9 identical, and 12 metal masks to make again: M2 to M7 and V1 to V6; M1 is unchanged (the masks that
+differ are listed in the run record R22).
+
+The spare flip-flops that hold the new registers were already clock sinks and links of their scan chains, so
+the clock trees and the chains are release 2.0's. All 19 clock figure lines of ``make r21_layout_checks``
+(insertion and skew of both clocks at SS, TT and FF, and the memory clock pins) equal release 2.0's, and all
+16 chains shift 512 bits.
+
 Hand-off views
 --------------
 

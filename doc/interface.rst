@@ -179,7 +179,12 @@ One beat is sent per profile point, rows 1023 down to 0.
      - fused height
    * - ``m_axis_tdata[52:48]``
      - conf0, confidence of wavelength 0 (0 = no height)
-   * - ``m_axis_tdata[54:53]``
+   * - ``m_axis_tdata[53]``
+     - no temporal reference (release 2.1): 1 on every beat of a profile whose
+       path was chosen without the temporal cost, as the frame before last is
+       missing (the first two complete frames after a pixel reset); 0 in
+       releases 1.0 to 2.0
+   * - ``m_axis_tdata[54]``
      - 0
    * - ``m_axis_tdata[55]``
      - fusion conflict (release 1.1): both confidences > 0 and

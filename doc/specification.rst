@@ -454,11 +454,26 @@ configuration.
   confidences are > 0 and abs(h0 - h1) > 16 x FUSE_TOL, with the h0, h1 and
   FUSE_TOL of the fused height, so it marks the points whose fused height is
   the more confident height instead of the mean
+* the no-temporal-reference flag, ``m_axis_tdata[53]``, is 1 on every beat of
+  a profile whose path was chosen with the temporal cost off (temporal_on = 0
+  in the path-cost unit), because the frame before last is missing. These are
+  the profiles of the first two complete frames after a pixel reset.
 
-The flag is part of release 1.1. In release 1.0 bit 55 is 0, and every other
-bit of the beat is the same in both releases. The flag travels with its beat
-through the beat queue, so it is held with the rest of an offered beat and
-sent with the prefetched beat of an abandoned profile.
+The fusion-conflict flag is part of release 1.1. In release 1.0 bit 55 is 0,
+and every other bit of the beat is the same in both releases. The flag travels
+with its beat through the beat queue, so it is held with the rest of an
+offered beat and sent with the prefetched beat of an abandoned profile.
+
+The no-temporal-reference flag is part of release 2.1. In releases 1.0 to 2.0
+bit 53 is 0. Every other bit, ``m_axis_tlast``, ``m_axis_tuser``, the cycle of
+every beat, the latency and the status counters are those of release 2.0. A
+path chosen without the temporal cost follows a secondary reflection more
+easily, and the flag lets the point processor weight such profiles. The flag
+travels with the profile like its configuration copy: the backtrack copies
+temporal_on at backtrack start, the output keeps one copy for the profile
+waiting in each history half and one for the profile being sent, and each
+beat is loaded with it. It is therefore held with an offered beat until that
+beat is accepted, and sent with the prefetched beat of an abandoned profile.
 
 ``m_axis_tuser`` is {row, frame tag} and ``m_axis_tlast`` is 1 on row 0. A beat
 once offered keeps every bit of ``m_axis_tdata``, ``m_axis_tuser`` and
@@ -695,6 +710,57 @@ cells and macros of 26,381.7 um2 fill 53.25% of the fixed core, 0.25 points
 above release 1.0's 53.00% (the faster logic is 0.5% larger), so the floorplan
 check holds the grade's netlist to 53.3% within the release's band of one
 point.
+
+Release 2.1 adds the no-temporal-reference flag of the Output section to
+release 2.0. It is made as a metal-only functional ECO on release 2.0's routed
+database, on the spare cells that release 2.0 carries, so that release 2.0's
+layout, clock tree and constraints are kept. No cell is added, removed, moved
+or resized, and only the connections of the spare cells used and the wires of
+the changed nets change, on M1 to M7. The RTL, model, case generator, model
+tests and bench run list of release 2.1 are the patch eco/release_2_1.patch,
+which make applies to a copy of release 2.0's patched tree. The copy's cases
+are written again by its own generator, and scripts/compare_cases.py holds them
+to release 2.0's: expected beats differ only in bit 53, and only in the
+profiles of the first two complete frames after each pixel reset, where bit 53
+is 1 on every beat. The new bench run ``temporal`` holds the last beat of a
+flagged profile with ready low while the next, unflagged profile is selected,
+cuts a profile with a pixel reset and abandons a flagged profile.
+
+The patched RTL adds four flip-flops for the flag:
+``backtrack.profile_temporal_on``, loaded from the path-cost unit's
+temporal_on at backtrack start, ``stream.job_no_temporal[1:0]``, one for each
+history half, loaded at profile start, and ``stream.current_temporal_on``,
+loaded when the output selects the profile. Bit 53 of the output register
+loads the flag with the beat. A spare flip-flop has only an inverted output
+(QN), so the copies alternate in polarity and each feeds the next in true
+polarity. The four new flip-flops are clocked by the ungated clock, like the
+spare flip-flops that hold them, and each keeps its value by its own load
+condition.
+
+The ECO synthesizes the patched copy and finds the changed registers by
+simulating both netlists on the same random patterns: those that release 2.0
+lacks or whose next state differs from release 2.0's, which are the four new
+flip-flops and ``m_axis_tdata[53]``. Each cone is traced back only to the
+first nets whose function, or its complement, release 2.0 already has, and not
+to registers and ports as in release 1.1, because release 2.0's spare gates
+could not rebuild the output's load decode. The gates between these taps and
+the register are mapped onto spare gates of the nearest groups, and the new
+registers onto spare flip-flops, which are already clock sinks and scan links.
+The edits are made on release 2.0's routed database and only the changed nets
+are routed again. A first round times the extracted wires and gives spare hold
+cells to the ends under the ECO stage's hold target, and a second round makes
+the plan and those repairs again from the start and must leave no repair. The
+equivalence proof of the routed netlist against release 2.1's RTL and
+synthesis proves the taps. The ECO's sign-off configuration,
+signoff/height_engine_2_1.toml, holds a frozen table from release 2.0's final
+DEF, which keeps the base layers, the clock tree, the pins, the pin order and
+the outline, and goals set from the plan before the change was laid out: no
+cell added, removed, moved or resized, at most 41 nets routed again (the 38
+that the plan names, with 10%), hold of at least 6 ps at FF in both modes, the
+10 ps setup guard at SS and a static drop of at most 1.55%. The plan uses 15
+spare gates and 4 spare flip-flops in five groups and routes 37 nets again;
+the gate that held bit 53 at 0 in release 2.0 is left in place without a load,
+its inputs tied and its output open.
 
 In the output unit a backtrack start takes effect from the cycle after
 ``profile_start``. A beat that is loaded into the output register in the cycle

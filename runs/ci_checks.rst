@@ -218,3 +218,69 @@ input:
 
 A whole CI run on a fresh clone of commit dda54bd, with an empty home folder, passed in 17 minutes 33
 seconds of wall time, while a release run shared the machine.
+
+Release 2.1
+-----------
+
+``make ci`` adds release 2.1's copy: its model tests and case comparison with ``signoff run
+signoff/height_engine_2_1.toml --only lock,design,bench`` (``make r21_check``). Release 2.1's own scripts
+and stages were each seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - exit
+     - lines that flagged it
+   * - ``scripts/compare_cases.py --no-temporal-bit 53``
+     - the copy's cases with bit 53 set on a beat of a temporal-on profile (workload line 2,500)
+     - 1
+     - ``DIFFERENCE workload.expect.hex:2500: bits [53] changed outside the allowed tdata bits of a
+       temporal-on frame's profile``
+   * - ``scripts/compare_cases.py --no-temporal-bit 53``
+     - bit 54 flipped (commits line 101); bit 53 cleared in a temporal-off profile; a tuser bit changed
+     - 1
+     - ``DIFFERENCE commits.expect.hex:101: bits [54] changed outside the allowed tdata bits``;
+       ``bit 53 is 0 in the profile of a temporal-off frame``; ``bits [64] changed``
+   * - ``eco/spare_cone.py``
+     - release 2.0's routed netlist given as the patched netlist
+     - 1
+     - ``spare_cone: no register of the patched netlist differs from the release``
+   * - ``eco/spare_layout.tcl``
+     - the plan's edits with one ``eco_route`` line taken out
+     - 1
+     - ``eco: the edits touched 37 nets and the plan names 36: ...``
+   * - ``eco/splice_def.py``
+     - the changed-net list with a net that the DEFs lack
+     - 1
+     - ``splice_def: changed net no_such_net is not in the edited DEF``
+   * - ``scripts/compare_clocks.py``
+     - release 2.0's SS clock log with the skew of ``clk`` changed from 27.4 to 27.5 ps
+     - 1
+     - ``compare_clocks: FAIL, 1 of 2 clock figure lines differ from the release's``
+   * - ``tools/rename_instances.py``
+     - a rename list naming ``spare_99_5``, which the netlist lacks
+     - 1
+     - ``rename_instances: instance spare_99_5 found 0 times``
+   * - ``scripts/mask_compare.py``
+     - release 2.0's GDS made again from its DEF with one NAND2 (``_39495_``) moved by 54 nm
+     - 1
+     - ``FAIL, base or unmapped layers differ: Active BOUNDARY GCut Gate LIG LISD Nselect P_SUB Pselect SDT V0
+       fin well``
+   * - ``scripts/mask_compare.py --held V7 M8 V8 M9``
+     - release 2.0's GDS with a 1 um box added on M9
+     - 1
+     - ``FAIL, held metal layers differ: M9``
+   * - ``scripts/spare_report.py --release``
+     - the ECO's edited DEF with ``spare_14_1``'s input taken off its tie
+     - 1
+     - ``FAULT spare_14_1 is unused and no longer tied as in the release: A on net3287 (was on spare_14_low)``
+   * - ``scripts/spare_report.py --release``
+     - release 2.0's DEF with ``spare_20_2`` moved one site and ``spare_20_3`` given an RVT master
+     - 1
+     - ``changed place from FIXED 137484 215190 FS to FIXED 137538 215190 FS``, ``changed master from
+       NAND2x1_ASAP7_75t_L to NAND2x1_ASAP7_75t_R``
+
+``scripts/mask_compare.py`` passes release 2.0's GDS against itself (0 masks to make again, 161 s), and
+``scripts/spare_report.py --release`` release 2.0's DEF against itself (0 spares used).

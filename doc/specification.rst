@@ -758,7 +758,7 @@ the outline, and goals set from the plan before the change was laid out: no
 cell added, removed, moved or resized, at most 41 nets routed again (the 38
 that the plan names, with 10%), hold of at least 6 ps at FF in both modes, the
 10 ps setup guard at SS and a static drop of at most 1.55%. The plan uses 15
-spare gates and 4 spare flip-flops in five groups and routes 37 nets again;
+spare gates and 4 spare flip-flops in four groups and routes 37 nets again;
 the gate that held bit 53 at 0 in release 2.0 is left in place without a load,
 its inputs tied and its output open.
 

@@ -61,7 +61,7 @@ port's net or a net into an output port's driver: a first plan tapped bit 53's o
 bit 53's clock-to-output arc at SS grew from 266.6 to 303.3 ps; the plan that stands taps the flip-flop's
 inverted output and the arc is 263.0 ps.
 
-.. list-table:: The plan (15 spare gates and 4 spare flip-flops, in five groups)
+.. list-table:: The plan (15 spare gates and 4 spare flip-flops, in four groups)
    :header-rows: 1
 
    * - register

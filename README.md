@@ -9,7 +9,8 @@ one per row along the line, with spatial and temporal costs, and a backtrack aft
 profile as 1,024 AXI4-Stream beats. A byte-wide register ring on its own clock sets windows, thresholds and
 cost weights. The block is flat, in ASAP7 at 800 MHz, with eight SRAM macros: five candidate-slot memories
 and one height history (2048x39), and two line buffers (64x64). Release 2.0 is a 1 GHz grade of the same block, a
-layout of its own with the same outline, pins and function.
+layout of its own with the same outline, pins and function. Release 2.1 adds a no-temporal-reference flag to release
+2.0 in metal only, on its spare cells.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -53,29 +54,29 @@ estimates.
 
 ## Targets and results
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | 1 GHz grade (R19) | source |
-| --- | --- | --- | --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | 65,536 (15,259 profiles/s at 1 GHz) | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16; R19 |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16; R19 |
-| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.1 TT, +295.7 FF (goal: at least +10 ps at each) | 1.0 ns at SS: +40.8 ps SS, +124.0 TT, +168.3 FF (goal: at least +10 ps at SS) | sign-off R11, R13; R16; R19 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +8.7 ps SS, +3.65 ps FF at a flip-flop; memory inputs +23.1 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16; R19 |
-| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | sign-off R11, R13; R16; R19 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 270.1 ps, 46.2 ps over 9,764 sinks (clock network RVT, leaf buffers BUFx10) | 195.6 ps, 27.4 ps over 9,826 sinks | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16; R19 |
-| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,231 routed (85 hold cells added, 19,864 swapped to RVT, none moved) | 36,114 synthesized, 42,460 routed, of which 372 spare cells; taps excluded | R05, R09, R13; R16; R19 |
-| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.2); 53.25% on the synthesized netlist, band 53.3 +- 1 | sign-off goal and `make utilization`, R11; R13; R16; R19 |
-| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | release 1.2's pins and pin order (frozen check); the same macro places | `scripts/check_floorplan.py` in CI; R13; R16; R19 |
-| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | the same | sign-off R11, R13 (routing); R16; R19 |
-| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 300 nets, and the repair's | 0 tracks after 5 congestion rounds | `make route_global`, R10; R13; R16; R19 |
-| SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | 2.85% (own limit 10%) | `make vt-mix` on the routed DEF, R11, R13; R16; R19 |
-| trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16; R19 |
-| padding violations | 0 | 0 | 0 | 0 | 0 | the same; R19 |
-| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | 0; the abstract equals release 1.1's | 0 | the same, and `make lef`; R19 |
-| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | sign-off R11, R13; R16; R19 |
-| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | 15 chains of 654 or 655 with the spare flip-flops, one of 244; all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16; R19 |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | the same | `make four-state`, R11; R13; R16; R19 |
-| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.646 mW, 5.66% below | 22.490 mW at 1 GHz, no target (release 1.2 scaled to 1 GHz: 20.803 mW) | sign-off R14, R16; R19 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 1.1's design | R03, R11, R13; R16; R19 |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16; R19 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | 1 GHz grade (R19) | release 2.1 (R22) | source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | 65,536 (15,259 profiles/s at 1 GHz) | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16; R19; R22 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16; R19; R22 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.1 TT, +295.7 FF (goal: at least +10 ps at each) | 1.0 ns at SS: +40.8 ps SS, +124.0 TT, +168.3 FF (goal: at least +10 ps at SS) | 1.0 ns at SS: +41.0 ps SS, +123.5 TT, +168.3 FF (goal: at least +10 ps at SS) | sign-off R11, R13; R16; R19; R22 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +8.7 ps SS, +3.65 ps FF at a flip-flop; memory inputs +23.1 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF in both modes (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16; R19; R22 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | sign-off R11, R13; R16; R19; R22 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 270.1 ps, 46.2 ps over 9,764 sinks (clock network RVT, leaf buffers BUFx10) | 195.6 ps, 27.4 ps over 9,826 sinks | 195.6 ps, 27.4 ps over 9,826 sinks: release 2.0's tree, every clock figure equal | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16; R19; R22 |
+| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,231 routed (85 hold cells added, 19,864 swapped to RVT, none moved) | 36,114 synthesized, 42,460 routed, of which 372 spare cells; taps excluded | 42,460 placed, as release 2.0; 15 spare gates and 4 spare flip-flops used; no cell added, removed, moved or resized (goal) | R05, R09, R13; R16; R19; R22 |
+| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.2); 53.25% on the synthesized netlist, band 53.3 +- 1 | unchanged (frozen check against release 2.0) | sign-off goal and `make utilization`, R11; R13; R16; R19; R22 |
+| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | release 1.2's pins and pin order (frozen check); the same macro places | release 2.0's pins, pin order and cell places (frozen check, base layers) | `scripts/check_floorplan.py` in CI; R13; R16; R19; R22 |
+| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | the same | the same; the change on M2 to M7, V7, M8, V8 and M9 unchanged (frozen check) | sign-off R11, R13 (routing); R16; R19; R22 |
+| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 300 nets, and the repair's | 0 tracks after 5 congestion rounds | the 37 changed nets alone, every other net held as routed | `make route_global`, R10; R13; R16; R19; R22 |
+| SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | 2.85% (own limit 10%) | 2.85% (own limit 10%) | `make vt-mix` on the routed DEF, R11, R13; R16; R19; R22 |
+| trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16; R19; R22 |
+| padding violations | 0 | 0 | 0 | 0 | 0 | 0 | the same; R19; R22 |
+| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | 0; the abstract equals release 1.1's | 0 | 0; the abstract holds release 2.0's pins and obstructions | the same, and `make lef`; R19; R22 |
+| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | sign-off R11, R13; R16; R19; R22 |
+| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | 15 chains of 654 or 655 with the spare flip-flops, one of 244; all shift 512 bits | release 2.0's chains and order; all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16; R19; R22 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | the same | the same | `make four-state`, R11; R13; R16; R19; R22 |
+| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.646 mW, 5.66% below | 22.490 mW at 1 GHz, no target (release 1.2 scaled to 1 GHz: 20.803 mW) | 22.490 mW at 1 GHz, no target | sign-off R14, R16; R19; R22 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 2.1's design; 8 planted faults on the flag, each fails the bench | R03, R11, R13; R16; R19; R22 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16; R19; R22 |
 
 Figures come from the runs recorded in `runs/`; each record names its commit. The requirements planned
 about 50,000 standard cells; at K = 5, the top of the accepted range, the block has 40,031, of which
@@ -172,6 +173,40 @@ worst end on the path from `m_axis_tready`, hold +8.4 ps at FF and 24.51 ps at t
 standard cells draw 22.490 mW at TT on the workload, 8.1% more than release 1.2's scaled to 1 GHz, because
 its flip-flops and clock network stay LVT.
 
+## Release 2.1
+
+Release 2.1 adds the no-temporal-reference flag on `m_axis_tdata[53]` to release 2.0. The flag is 1 on every beat
+of a profile whose path was chosen with the temporal cost off, because the frame before last was missing. These
+are the profiles of the first two complete frames after a pixel reset, and the point processor can weight them,
+since their paths follow secondary reflections more easily. Every other bit, `m_axis_tlast`, `m_axis_tuser`, the
+cycle of every beat, the latency and the status counters are those of release 2.0. The change is made in metal
+only, on release 2.0's routed database and spare cells, so release 2.0's cells, places, clock tree, pins, outline
+and constraints stay. It is made in two parts:
+
+- `eco/release_2_1.patch` holds the RTL, model, case generator (with the new directed run `temporal`), model tests
+  and bench run list of release 2.1. `make r21_tree` applies it to a copy of the grade's tree in
+  `build/release_2_1/tree/`, writes the copy's cases with its own generator and the copy's design description;
+  `make r21_test` runs the copy's model tests and holds its cases to release 2.0's
+  (`scripts/compare_cases.py --no-temporal-bit 53`): bit 53 alone may differ, only in the profiles of the first
+  two complete frames after each pixel reset, and is 1 on every beat of them.
+- The ECO runs on release 2.0's routed database (`eco/release_2_1.mk`): `make r21_synth` synthesizes the copy,
+  `make r21_cone` finds the changed registers, cuts their cones at nets that release 2.0 already has and maps
+  them onto spare gates and flip-flops (`eco/spare_cone.py`), and `make r21_layout` makes the edits, routes only
+  the changed nets and splices their wires into release 2.0's (`eco/spare_layout.tcl`, `eco/splice_def.py`,
+  `eco/spare_import.tcl`), then times the extracted wires and writes spare hold cells for the ends under the
+  ECO stage's hold target (`eco/spare_finish.tcl`). A second round makes the plan and those repairs again from
+  the start and must leave no repair. `make r21_gds`, `make r21_views`, `make r21_layout_checks`, `make
+  r21_equiv`, `make r21_signoff`, `make r21_memory_hold` and `make r21_timing` follow, and `make
+  r21_release_views` copies the abstract and timing models into `views/release_2_1/`. Its sign-off
+  configuration is `signoff/height_engine_2_1.toml`.
+
+The ECO uses 4 spare flip-flops and 15 spare gates of release 2.0's 372 spare cells, in four groups next to the
+output unit, and no spare hold cell, and routes 37 nets again (R21; sign-off counts 38 nets rerouted, with the
+one removed). Its sign-off gave `SIGNOFF PASS height_engine_2_1: 31 passed` (R22): setup +41.0 ps at SS, hold
++8.4 ps at FF in both modes and 24.51 ps at the memory inputs, with no cell added, removed, moved or resized, every
+base layer and the power grid above M7 unchanged, and 12 metal masks to make again (M2 to M7, V1 to V6). `doc/integration.rst`
+lists what differs for the chip team.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -184,11 +219,11 @@ its flip-flops and clock network stay LVT.
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
 | `flow/` | one layout script per stage, settings by stage, view scripts |
 | `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks, memory-input hold, spare groups), the hold-cell counts, the timing by unit at another period, port arcs of the timing models and power by class |
-| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/`, `views/release_1_2/` and `views/grade_1ghz/`, of releases 1.1, 1.2 and the 1 GHz grade (`make eco_release_views`, `make power_release_views`, `make grade_release_views`) |
+| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/`, `views/release_1_2/`, `views/grade_1ghz/` and `views/release_2_1/`, of releases 1.1, 1.2, the 1 GHz grade and release 2.1 (`make eco_release_views`, `make power_release_views`, `make grade_release_views`, `make r21_release_views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1, 1.2 and the 1 GHz grade, and the locked limits of both clock grades |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1, 1.2, the 1 GHz grade and release 2.1, and the locked limits of both clock grades |
 | `grade/` | the 1 GHz grade: its patch, settings file, make include and picture script |
-| `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include; release 1.2: the power analysis, the swap and hold-cell ECO, its finish and its make include |
+| `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include; release 1.2: the power analysis, the swap and hold-cell ECO, its finish and its make include; release 2.1: the patch, the spare-cell planner, the ECO layout, splice, import and finish scripts and their make include |
 | `doc/` | specification, interface, integration notes and the design review, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -201,7 +236,9 @@ floorplan check, for release 1.1 the patched copy's model tests and case compari
 signoff/height_engine_1_1.toml --only lock,design,bench,coverage` (`make eco_check`), and for the 1 GHz
 grade its copy's model tests and case comparison with `signoff run signoff/height_engine_1ghz.toml --only
 lock,design,bench` (`make grade_check`; coverage is release 1.1's, whose RTL the grade keeps, and is left
-to the whole sign-off) and its placement with `signoff run --early` (`make grade_early`).
+to the whole sign-off) and its placement with `signoff run --early` (`make grade_early`), and for release 2.1 its
+copy's model tests and case comparison with `signoff run signoff/height_engine_2_1.toml --only lock,design,bench`
+(`make r21_check`).
 
 The project needs the installed tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3
 with NumPy and pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
@@ -220,7 +257,9 @@ clock figures, the equivalence proof of the ECO netlist against the patched RTL)
 release 1.1's database with the same checks, the memory-input hold check and the power comparison, and
 finally the 1 GHz grade, whose layout is built beside release 1.0's, with its sign-off, its own checks (the
 same as release 1.0's, the memory-input hold check, the spare report and the equivalence of its netlist
-with its RTL) and the timing by unit at 1.0 ns of release 1.0 and of the grade. `SIGNOFF_FLAGS=--release`
+with its RTL) and the timing by unit at 1.0 ns of release 1.0 and of the grade, and last release 2.1 on the
+grade's database, with its sign-off, its own checks, the equivalence of its netlist with its RTL, the memory-input
+hold check and the timing by unit. `SIGNOFF_FLAGS=--release`
 runs the release bars, and `SIGNOFF_JOBS` sets the sign-off command's jobs apart from the layout's pinned
 `THREADS`.
 
@@ -258,7 +297,25 @@ runs the release bars, and `SIGNOFF_JOBS` sets the sign-off command's jobs apart
   not against a layout of the grade with the stock straps (R19).
 - 1 GHz grade: a plan to cut the `m_axis_tready` cone in the RTL was reviewed and not carried out, since
   the unchanged RTL met timing. One finding of that review, a backtrack start in the cycle in which the
-  offered beat is accepted (G1.1), describes released behaviour that no bench run exercises.
+  offered beat is accepted (G1.1), describes released behaviour that no bench run exercises. Release 2.1 leaves
+  that logic as it is, so G1.1 stays open.
 - The gate-level four-state run prints its pixel signature as `xxxxxxxx` on both releases' netlists:
   `scan_out[15]` is unknown until the third ring clock edge with reset held, and the bench folds
   `scan_out` into that signature. No output is unknown after reset (R13).
+- Release 2.1: each tapped net of release 2.0 (the largest has 44 pins) and each spare group's tie net is
+  routed again as a whole, not only by a branch to its new pin; the extracted timing of every path through
+  them was read (R21, R22), and it costs no mask that the branches alone would not.
+- Release 2.1: the equivalence job of `make r21_equiv` pairs the spare flip-flops with the new registers by the
+  plan's rename list; without it eqcheck ended with no answer (R22). Sign-off's own equivalence check needed
+  no list.
+- Release 2.1: the spare groups 13 and 14, next to the output unit, have no NAND2, NOR2, AOI21, OAI21, XOR2 or
+  flip-flop left, and group 12 no two-input gate; a later change there must reach farther groups.
+- Release 2.1: the bench holds an abandoned flagged profile's beats to their value, not to being held while a
+  profile with the other flag is selected, since the bench's commands cannot set that up cycle by cycle; the
+  bench now has twelve runs, the sign-off command's maximum. The case comparison assumes that every whole
+  frame of a script completes and that a cut profile is the last before its reset.
+- Release 2.1: the failing inputs of the mask comparison and of the spare report after the change (a GDS
+  with one moved cell, doctored DEF copies of about 100 MB) were made outside the repository and are not
+  kept in `tests/cases/` (`runs/ci_checks.rst` records the commands' results).
+- Release 2.1: the top was not timed with release 2.1's views; its clock figures equal release 2.0's, and the
+  arcs that changed are listed in `doc/integration.rst`.

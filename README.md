@@ -204,7 +204,8 @@ The ECO uses 4 spare flip-flops and 15 spare gates of release 2.0's 372 spare ce
 output unit, and no spare hold cell, and routes 37 nets again (R21; sign-off counts 38 nets rerouted, with the
 one removed). Its sign-off gave `SIGNOFF PASS height_engine_2_1: 31 passed` (R22): setup +41.0 ps at SS, hold
 +8.4 ps at FF in both modes and 24.51 ps at the memory inputs, with no cell added, removed, moved or resized, every
-base layer and the power grid above M7 unchanged, and 12 metal masks to make again (M2 to M7, V1 to V6). `doc/integration.rst`
+base layer and the power grid above M7 unchanged, and 12 metal masks to make again (M2 to M7, V1 to V6).
+`doc/layout_release_2_1_change.png` shows the changed nets (highlighted) over release 2.0's cells. `doc/integration.rst`
 lists what differs for the chip team.
 
 ## Layout of the repository
@@ -304,7 +305,7 @@ runs the release bars, and `SIGNOFF_JOBS` sets the sign-off command's jobs apart
   `scan_out` into that signature. No output is unknown after reset (R13).
 - Release 2.1: each tapped net of release 2.0 (the largest has 44 pins) and each spare group's tie net is
   routed again as a whole, not only by a branch to its new pin; the extracted timing of every path through
-  them was read (R21, R22), and it costs no mask that the branches alone would not.
+  them was read (R21, R22).
 - Release 2.1: the equivalence job of `make r21_equiv` pairs the spare flip-flops with the new registers by the
   plan's rename list; without it eqcheck ended with no answer (R22). Sign-off's own equivalence check needed
   no list.

@@ -197,3 +197,21 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,608 (6,818 cells, 20,790 macros; grade)
      - r20_grade_clean_run.rst
+   * - R21
+     - release 2.1: the plan (changed registers, taps, gates per register, spare cells) and the metal-only change on release 2.0's routed database, two rounds
+     - +37.52 (flow's extraction); new paths +71.37
+     - 0
+     - +9.06 (FF, flow's extraction)
+     - changed nets alone
+     - 0 router markers
+     - 27,608 (6,818 cells, 20,790 macros; release 2.0's cells)
+     - r21_release_2_1_plan.rst
+   * - R22
+     - release 2.1: make r21_signoff --record, SIGNOFF PASS; own checks, equivalence, memory-input hold, timing by unit, masks, spares
+     - +41.0
+     - 0
+     - +8.4 (FF)
+     - changed nets alone
+     - 0
+     - 27,608 (6,818 cells, 20,790 macros)
+     - r22_release_2_1_signoff.rst

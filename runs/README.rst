@@ -215,3 +215,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,608 (6,818 cells, 20,790 macros)
      - r22_release_2_1_signoff.rst
+   * - R23
+     - releases 1.0 to 2.1: clean checkout, make signoff --release, SIGNOFF PASS for all five
+     - +41.0 (release 2.1)
+     - 0
+     - +8.4 (FF, release 2.1)
+     - changed nets alone (release 2.1)
+     - 0
+     - 27,608 (6,818 cells, 20,790 macros; release 2.1)
+     - r23_release_2_1_clean_run.rst

@@ -284,3 +284,7 @@ and stages were each seen to fail on a bad input:
 
 ``scripts/mask_compare.py`` passes release 2.0's GDS against itself (0 masks to make again, 161 s), and
 ``scripts/spare_report.py --release`` release 2.0's DEF against itself (0 spares used).
+
+A whole CI run on a fresh clone of commit 22f8458, with an empty home folder, passed (exit 0) in 18 minutes
+56 seconds of wall time while the release run R23 shared the machine; a run on commit ed5afba passed in 17
+minutes 15 seconds.

@@ -20,13 +20,16 @@ row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of 
 
 **Status: signed off. Release 1.0 is commit f3b33b9; release 1.1, which adds the fusion-conflict flag
 as an ECO on release 1.0's routed database, is commit ae2c2db; release 1.2, which recovers standard-cell
-power on release 1.1's routed database, is commit a006b81; and release 2.0, the 1 GHz grade, a new
-layout of release 1.1's function with the same outline and pins, is commit 47a5b42.** A clean checkout
-of 47a5b42 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 127 minutes:
-`SIGNOFF PASS height_engine: 30 passed`, `SIGNOFF PASS height_engine_1_1: 32 passed` and `SIGNOFF PASS
-height_engine_1_2: 31 passed`, whose final DEFs are byte-identical to R17's, `SIGNOFF PASS
-height_engine_1ghz: 31 passed` for the grade, and "make signoff: every step passed"
-(`runs/r20_grade_clean_run.rst`). Release 1.2's run was R17 (`runs/r17_release_1_2_clean_run.rst`).
+power on release 1.1's routed database, is commit a006b81; release 2.0, the 1 GHz grade, a new layout of
+release 1.1's function with the same outline and pins, is commit 47a5b42; and release 2.1, which adds the
+no-temporal-reference flag to release 2.0 in metal only, on its spare cells, is commit b6d988d.** A clean
+checkout of b6d988d ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 152 minutes:
+`SIGNOFF PASS height_engine: 29 passed`, `SIGNOFF PASS height_engine_1_1: 31 passed`, `SIGNOFF PASS
+height_engine_1_2: 30 passed` and `SIGNOFF PASS height_engine_1ghz: 30 passed`, whose final DEFs are
+byte-identical to R20's, `SIGNOFF PASS height_engine_2_1: 31 passed` for release 2.1, whose DEF equals
+R22's, and "make signoff: every step passed" (`runs/r23_release_2_1_clean_run.rst`; the lock check was not
+applicable in that checkout's folder, and `signoff lock` passes in the project). The grade's run was R20
+(`runs/r20_grade_clean_run.rst`), release 1.2's R17 (`runs/r17_release_1_2_clean_run.rst`).
 
 Release 1.0: a clean checkout of f3b33b9 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build
 folder in 38 minutes and gave `SIGNOFF PASS` (30 checks passed in the `func` and `shift` modes at SS, TT

@@ -95,7 +95,12 @@ floorplan_check: place
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check -j $(THREADS)
 
-ci: test check place equiv early floorplan_check eco_check grade_check grade_early r21_check
+# The derivative's steps run beside the main flow's, two make jobs at a time, each with THREADS.
+CI_STEPS = test check place equiv early floorplan_check eco_check grade_check grade_early r21_check \
+  k4_check k4_early k4_floorplan_check
+CI_JOBS ?= 2
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) $(CI_STEPS)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv signoff/early signoff/check)
@@ -108,14 +113,16 @@ include eco/eco.mk
 include eco/power.mk
 include grade/grade.mk
 include eco/release_2_1.mk
+include k4/k4.mk
 
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
-# own checks; every step runs, and the target fails at the end if any of them failed. Release 1.0's layout
-# and the 1 GHz grade's, which takes release 1.0's pins once it is placed, are built side by side.
+# own checks; every step runs, and the target fails at the end if any of them failed. Release 1.0's layout,
+# the 1 GHz grade's, which takes release 1.0's pins once it is placed, and the derivative's are built side by
+# side.
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -k -j2 gds grade_views || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory -k -j3 gds grade_views k4_views || failed="$$failed layouts"; \
 	for step in views rule_figures clock_figures clock_corners; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -136,6 +143,9 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for step in r21_test r21_gds r21_views r21_layout_checks r21_equiv r21_signoff r21_memory_hold r21_timing; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in k4_test k4_gds k4_views k4_layout_checks k4_equiv k4_signoff k4_memory_hold k4_timing; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

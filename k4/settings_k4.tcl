@@ -16,13 +16,15 @@ set memory_row_east_inset 0.0
 set macro_strap_m5_masters {fakeregfile_64x64 {width 0.12 pitch 1.28}}
 
 # clock tree
-# RVT buffers, as the clock network of release 1.2
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-                   BUFx16f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# Release 1.2's clock network: the tree built from the block's LVT buffers, then every buffer RVT in place and
+# the BUFx12f buffers shrunk to BUFx10.
+set clock_network_rvt 1
+set clock_leaf_buffer BUFx10_ASAP7_75t_R
 
-# RVT by slack behind the tree, for release 1.2's standard-cell power: cells with 40 ps of setup slack at the
-# slow corner swap, and every end keeps 25 ps on the flow's estimate, for the 10 ps guard at sign-off
+# threshold voltages
+# RVT by slack behind the tree: flip-flops and gates with 40 ps of setup slack at the slow corner swap, and
+# every end keeps 25 ps on the flow's estimate, for the 10 ps guard at sign-off. An RVT flip-flop draws less
+# on the workload at TT than its LVT twin.
 set rvt_swap_guard 40
 set rvt_swap_margin 25
 

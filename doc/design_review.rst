@@ -352,3 +352,66 @@ release 2.0's output logic unchanged and only adds the flag's path to it.
      - minor
      - The check runs on release 2.1's routed database.
      - ``make signoff``, its release 2.1 step ``r21_memory_hold`` (R22)
+
+Release 3.0
+-----------
+
+Release 3.0 is the four-candidate derivative: the block at K = 4 with seven macros, release 2.1's function, 800
+MHz and every requirement unchanged, in an outline of its own from the 53% rule, with spare groups also in the
+channels between the memories. The review read, against the requirements, the outline derivation, the floorplan
+and its margins, the sizing run, the package, the floorplan script and check, the grade's build as a patched copy
+and release 2.1's patch. The outline arithmetic (core 188.406 x 226.26 um, die 44,897 um2 at 5,163 um2 of standard
+cells, and the die-area ceiling of 45,700 um2, which holds up to about 5,586 um2) and the K = 4 RTL, model and
+cases on a normal frame were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.0's repair settings signed off at +3.3 ps of hold at FF, the worst end at a memory pin, against
+       the derivative's goals of 6 ps at FF and 20 ps at the memory inputs. Only the grade's settings (hold
+       margins of 8, 8 and 9 ps, a memory hold target of 26 ps) gave +8.4 and 24.5 ps.
+     - serious
+     - The derivative's settings start from the grade's repair settings.
+     - sign-off hold goals at FF in both modes; ``make k4_memory_hold`` (R27)
+   * - D2
+     - The 1.55% drop goal has no margin. The K = 5 block peaked at 1.55% VSS at a line buffer fed through three
+       M8 crossings per supply at a 10.752 um pitch, and about 40% of other places give a 28.0 um buffer only two,
+       for about 1.8% by estimate.
+     - moderate
+     - The grade's M5 straps at half the pitch over the line buffers, and places for the buffers that give each
+       supply three M8 crossings, found by the floorplan script and held by the floorplan check.
+     - sign-off ``ir`` with the 1.55% goal; ``make k4_floorplan_check`` (R26, R27)
+   * - D3
+     - Five memories in a south row with 10.8 um channels (edge to edge, halos included) take 144.9 um and leave a
+       west column of 43.6 um, wider than K = 5's 27 um, so the row must not be dropped on a wrong figure. The
+       floorplan script and check held release 1.0's outline and row, so any K = 4 outline or other arrangement
+       failed them.
+     - moderate
+     - The south row is compared with one other arrangement at placement. The derivative's outline and macro
+       rules come from its own settings and check targets, so release 1.0's script and check results stay as
+       they are.
+     - ``make k4_floorplan_check``; the placement comparison (R25)
+   * - D4
+     - "Beats may differ only where a row has five or more groups" rejects correct outputs. At K = 5 a four-group
+       row still has an empty fifth slot that the path can take, which K = 4 lacks, and a change in frame N
+       reaches frame N + 2 through the temporal cost, and frame N + 4 through N + 2.
+     - moderate
+     - Each window-row's K = 4 candidate list must equal the first four of the K = 5 list, and beats may differ
+       only in a profile whose frame, or an earlier frame on its temporal chain since the last pixel reset, has
+       a window-row with four or more groups. The comparison is seen to fail on a planted difference elsewhere.
+     - ``scripts/compare_k4_cases.py`` in ``make k4_test``, with ``tests/cases/k4_compare_planted.patch``
+   * - D5
+     - Continuous integration took 17 to 19 minutes, and the grade's copy added 5 min 12 s, so the derivative's
+       placement, early check and case generation in series would give about 22 to 24 minutes, and about 28 with
+       its mutants.
+     - moderate
+     - The derivative's steps run beside the main flow's, two make jobs of four threads each, and its mutants run
+       in ``make signoff``. A clean-clone run is timed before the release.
+     - the CI record (``runs/ci_checks.rst``)

@@ -472,6 +472,60 @@ the clock trees and the chains are release 2.0's. All 19 clock figure lines of `
 (insertion and skew of both clocks at SS, TT and FF, and the memory clock pins) equal release 2.0's, and all
 16 chains shift 512 bits.
 
+Release 3.0: the four-candidate derivative
+------------------------------------------
+
+Release 3.0 is the block at K = 4 with seven macros, for sensor heads with fewer secondary reflections. Its
+ports, their names, directions and protocol, the ring's registers and the output beat (the flags in
+``m_axis_tdata[55]`` and ``[53]`` included) are release 2.1's, and its clocks and constraints are release 1.0's
+(``clk`` at 800 MHz). A window-row keeps four candidates, so its heights can differ from release 2.1's where a
+window-row has four or more laser-line groups (see the specification). It is a layout of its own, and a chip
+takes it into a place planned for it: the outline, pins, grid and timing models differ from every other
+release. Its views are committed in ``views/k4/``, ``make k4_views`` builds all of them into
+``build/k4/build/views/``, and its sign-off configuration is ``signoff/height_engine_k4.toml``.
+
+.. list-table:: Release 3.0 for the chip (sign-off R27; ``make k4_layout_checks``, ``make k4_timing``)
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+   * - die, core
+     - 193.806 x 231.660 um (44,897.1 um2), core 188.406 x 226.26 um at a 2.7 um margin
+   * - pins
+     - 216 signal pins on release 1.0's edges and layers (pixel bus west, output stream east, ring, clock, reset
+       and scan north, ``clk`` within 2 um of the north edge's middle), placed anew for the outline; the LEF
+       gives every shape
+   * - supply pins
+     - M9, vertical, full height: ``VDD`` at x = 18.3 + 21.6 k, ``VSS`` at x = 13.5 + 21.6 k, k = 0 to 8; M8
+       horizontal: ``VDD`` at y = 19.344 + 10.752 k, ``VSS`` at y = 14.480 + 10.752 k, k = 0 to 19
+   * - ``clk`` sinks, insertion and skew, SS / TT / FF
+     - 9,363 (9 memory clock pins), 279.8 / 197.6 / 155.7 ps, 53.9 / 34.0 / 26.7 ps
+   * - ``ring_clk`` sinks, insertion and skew, SS / TT / FF
+     - 244, 151.3 / 107.7 / 83.3 ps, 13.4 / 11.1 / 10.2 ps
+   * - clock to ``m_axis_tvalid``, smallest load and slew, larger edge, SS / TT / FF
+     - 461.5 / 316.7 / 234.1 ps (release 2.1: 298.2 / 217.1 / 171.3 ps)
+   * - clock to ``m_axis_tdata`` bits 0, 53 and 55 and ``m_axis_tlast``, SS
+     - 416.9, 415.0, 410.0 and 412.2 ps
+   * - ``m_axis_tready`` setup and hold, SS
+     - 194.2 ps, 143.5 ps (release 2.1: 98.2 ps, 57.3 ps)
+   * - static drop, VDD / VSS, at the workload's power
+     - 1.02% (7.15 mV) / 1.08% (7.58 mV), both at the odd line buffer (estimate)
+   * - power at TT on the workload
+     - 57.26 mW: the memories 40.81 mW (estimate), the standard cells 16.45 mW
+   * - scan chains
+     - 15 of 623 or 624 flip-flops, one of 244 (ring domain), 512-bit shift checked on each
+   * - spare cells
+     - 30 groups of two flip-flops, seven gates (INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2), a hold cell and two
+       ties, on a 36 um grid; 15 of them stand in the channels between the memories, split over two rows; every
+       logic cell lies within 36.8 um of a group
+
+The clock arcs of the output stream and the setup and hold of ``m_axis_tready`` are larger than release 2.1's,
+because the tree is later (279.8 ps at SS against 195.6 ps) and the output unit stands in the strip above the
+memory row. The top balances its tree to this block's insertion and times the point processor's side with
+these models. The requirements allow 2.5% of drop on each rail for the whole path from the bumps, so the chip's
+grid from the bumps to the derivative's M9 pins has 1.42% of the supply left on the worse rail. The memories'
+powers are the stated 3.5 mW for each 2048x39 macro and 1.5 mW for each 64x64 macro.
+
 Hand-off views
 --------------
 

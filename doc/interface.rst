@@ -6,6 +6,13 @@ output, a byte-wide register ring on its own clock, and scan ports. Every
 output is driven from a flip-flop. The function behind the ports is given in
 the block specification.
 
+Release 3.0, the four-candidate derivative, has exactly these ports, registers,
+ring packet and output beat, with release 2.1's bits 55 and 53, and the same
+protocol at every port. Nothing differs at the ports. The heights can differ,
+because a window-row keeps four candidates instead of five, and the last beat
+of a frame leaves 2,367 cycles after the frame's last pixel in the bench's
+workload, 3 cycles earlier than at K = 5 and within the same 3,300-cycle bound.
+
 Ports
 -----
 

@@ -12,7 +12,8 @@ profile leaves as 1,024 AXI4-Stream beats, row 1023 first.
 The block is one flat level, ``height_engine``, in ASAP7 at 800 MHz. K is 5
 (``K`` in ``height_engine_pkg``), and the RTL is correct for K = 3, 4 and 5
 with one slot memory per candidate. K was planned at 4 and set to 5 after the
-first synthesis, because 5 comes nearest the planned 50,000 standard cells. Ports, registers and the ring packet are
+first synthesis, because 5 comes nearest the planned 50,000 standard cells.
+Release 3.0 is a derivative at K = 4 with seven macros (see Releases). Ports, registers and the ring packet are
 specified in the interface reference. The bit-exact
 reference model is model/height_model.py.
 
@@ -767,3 +768,111 @@ In the output unit a backtrack start takes effect from the cycle after
 of the start, because the offered beat is accepted then, is an ordinary beat,
 and the beat prefetched behind it carries ``m_axis_tlast``. This holds for
 every release.
+
+Release 3.0 is the four-candidate derivative, a product for sensor heads with
+fewer secondary reflections: K = 4, the planned value, with seven macros,
+release 2.1's function (the flags in ``m_axis_tdata[55]`` and ``[53]``, here
+in the RTL), the same ports and protocol, 800 MHz and every requirement of
+release 1.0, in an outline of its own. It is a new base layout with spare
+cells, signed off as the level ``height_engine_k4``; the module is still
+``height_engine``. Its tree is a copy of release 1.0's with release 1.1's and
+release 2.1's patches and its own, ``k4/k4_function.patch`` and
+``k4/k4_flow.patch``, and the copy's flow builds it with the settings file
+``k4/settings_k4.tcl`` (``make k4_gds``). Its constraints are release 1.0's,
+unchanged, and its sign-off configuration is signoff/height_engine_k4.toml.
+
+Four-candidate derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The package sets K = 4 and a backpointer of two bits. The slot word keeps its
+layout below the pointer (position in bits 13:0, strength code in 25:14, width
+in 33:26, present in 34), the pointer stands in bits 36:35 and bits 38:37 are
+zero. The peak unit's candidate indices and the position divider's follow the
+pointer width. The model reads K and the pointer width from the package.
+
+A window-row keeps the four strongest groups, on equal strength the one that
+closed first, and a fifth group is evicted as it arrives. The candidate list of
+every window-row is therefore the first four entries of release 2.1's list.
+The chosen path can differ from release 2.1's only in a profile whose frame,
+or an earlier frame on its temporal chain since the last pixel reset (frame N
+is costed against frame N - 2), has a window-row with four or more groups,
+because at K = 5 such a row still offers the path its fifth slot, present or
+empty. ``scripts/compare_k4_cases.py`` holds the derivative's generated cases
+to release 2.1's by these rules (``make k4_test``). Of the bench runs, ``corners``
+and ``ranking`` have window-rows with five or more groups (1,084 and 2,048), and
+their expected beats differ from release 2.1's in two and one profiles.
+
+.. list-table:: Outline at K = 4
+   :header-rows: 1
+
+   * - item
+     - size
+     - area (um2)
+   * - ``fakeram7_2048x39``, five
+     - 20.33 x 166.6 um
+     - 16,934.9
+   * - ``fakeregfile_64x64``, two
+     - 8.36 x 28.0 um
+     - 468.2
+   * - standard cells, first synthesis
+     -
+     - 5,162.6
+   * - core at 53%
+     -
+     - 42,576.8
+   * - core, W x 1.2 W, each side rounded up to the site and row
+     - 188.406 x 226.26 um (3,489 sites, 838 rows)
+     - 42,628.7
+   * - die, 2.7 um margin
+     - 193.806 x 231.660 um
+     - 44,897.1
+
+The die must not exceed 45,700 um2, which holds up to about 5,586 um2 of
+standard cells. The outline is fixed in the derivative's settings, and its
+floorplan check holds the placed design to it, to the utilization of its own
+synthesized netlist (52.96%, within 53 +- 1) and to the die-area bound
+(``make k4_floorplan_check``).
+
+The five 2048x39 memories stand in one row on the south edge, unrotated, slots
+0 to 3 from the west and the history at the east end, with 10.8 um channels
+(halos included), and the row stands against the east edge. That leaves a west
+column of 43.4 um, in which the two line buffers stand one above the other
+beside the upper half of the west edge, where the pixel pins are. This was
+compared at placement with a row 21.8 um from the east edge, which splits the
+free width into a west and an east column and puts the line buffers side by
+side above the west end of the row. The row against the east edge gave 5.3%
+less wire, one round of congestion repair at global routing instead of four,
+and 14 ps more setup slack there, because its logic forms one L from the
+pixel input along the west column to the output by the east edge
+(runs/r25_k4_floorplan.rst). Each line buffer stands where each supply
+crosses it and its halo with three M8 straps, and M5 straps at half the pitch
+run over the buffers, as in release 2.0. Pins keep their edges (pixel bus
+west, output stream east, ring, clock, reset and scan north) and are placed
+anew for the outline.
+
+The layout starts from release 2.0's repair settings: hold margins of 8 ps
+before routing and 9 ps in the ECO stage, and 26 ps at the memory inputs on
+the flow's timing. The clock tree is built from the block's LVT buffers, then
+every tree buffer takes its RVT twin in place and the BUFx12f buffers shrink
+to BUFx10, as in release 1.2. Behind the tree, every LVT and SLVT flip-flop
+and gate off the clock network with 40 ps of setup slack takes its RVT twin,
+and a path left under 25 ps on the placement estimate gives its swaps back,
+end flip-flop first; buffers and inverters keep their threshold. The ECO
+stage reads the constraints after extraction, so that the port budgets count
+from the reference register that sign-off chooses. Spare groups of release
+2.0's mix stand on a 36 um grid, 30 groups of 12 cells (0.94% of the cells),
+and where a grid point falls on a memory, the group stands in the channel
+beside it, split over two rows. Every logic cell lies within 50 um of a group.
+
+Goals set before the layout and kept: setup of at least 10 ps at SS, hold of
+at least 6 ps at FF in both modes, a static drop of at most 1.55% and a
+standard-cell power of at most 16.646 mW at TT on the workload, release 1.2's.
+
+Size as built at K = 4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate about 50,000 standard cells. The derivative
+synthesizes to 33,372 cells, 9,538 of them registers (runs/r24_k4_sizing.rst),
+and the routed layout holds 38,519 standard cells with taps excluded, of which
+347 are clock-tree buffers, 2,170 hold cells and 360 spare cells
+(runs/r26_k4_layout.rst). No logic was added to reach a size.

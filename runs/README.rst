@@ -224,3 +224,39 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,608 (6,818 cells, 20,790 macros; release 2.1)
      - r23_release_2_1_clean_run.rst
+   * - R24
+     - synthesis of the derivative, K = 4
+     - +0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22,575 (5,172 cells, 17,403 macros)
+     - r24_k4_sizing.rst
+   * - R25
+     - derivative: two memory arrangements to global routing
+     - +65.6 (row), +51.2 (split), global routing
+     - 0
+     - n/a
+     - 1,831 then 0 after 1 round (row); 3,393 then 0 after 4 (split)
+     - n/a
+     - n/a
+     - r25_k4_floorplan.rst
+   * - R26
+     - derivative: five layouts to GDS, sign-off slack, electrical and power
+     - +102.9 (attempt 5)
+     - 0
+     - +9.2 (FF, attempt 5)
+     - 0 after 1 round
+     - 0
+     - n/a
+     - r26_k4_layout.rst
+   * - R27
+     - release 3.0: whole sign-off, SIGNOFF PASS, and own checks
+     - +102.9
+     - 0
+     - +9.2 (FF)
+     - 0 after 1 round
+     - 0
+     - 23,702 (6,299 cells, 17,403 macros)
+     - r27_k4_signoff.rst

@@ -288,3 +288,37 @@ and stages were each seen to fail on a bad input:
 A whole CI run on a fresh clone of commit 22f8458, with an empty home folder, passed (exit 0) in 18 minutes
 56 seconds of wall time while the release run R23 shared the machine; a run on commit ed5afba passed in 17
 minutes 15 seconds.
+
+The derivative's scripts were seen to fail on these inputs (the derivative's copy and layout, R26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - exit
+     - lines that flagged it
+   * - ``scripts/compare_k4_cases.py``
+     - the derivative's cases with ``tests/cases/k4_compare_planted.patch`` applied: one beat of workload's
+       first profile, fused height bit 0 inverted (also run by ``k4/tests``)
+     - 1
+     - ``DIFFERENCE workload.expect.hex:500: profile 1 (tag 0, frame 0) changed in 1 beats, but no frame on its
+       temporal chain has a window-row of 4 or more groups``
+   * - ``scripts/compare_k4_cases.py``
+     - the derivative's cases with the last digit of line 10 of ``commits.expect.hex`` cut off
+     - 2
+     - ``BAD INPUT: .../commits.expect.hex:10: not an 84-bit expect line: '03f7115bf037ffeb9037'``
+   * - ``scripts/check_floorplan.py`` of the derivative's copy
+     - the placed DEF with ``smoother.odd_buffer.memory`` moved up 6.48 um
+     - 1
+     - ``m8_crossings_smoother_odd_buffer_memory VDD 3, VSS 2 (at least 3) MISS`` and
+       ``cells_in_macro_halos 161 MISS``
+   * - ``scripts/check_floorplan.py`` of the derivative's copy
+     - the placed DEF with ``--die-area-max 44000``; and without the derivative's ``--core``
+     - 1
+     - ``die_area_um2 44897.1 (at most 44000.0) MISS``; ``core_um 188.406 x 226.260 (frozen 203.202 x
+       243.810) MISS``
+   * - ``scripts/spare_report.py --channel 0 --limit 50``
+     - the routed DEF without the 15 groups that stand in the channels, split over two rows
+     - 1
+     - ``FAULT a logic cell lies 128.7 um from the nearest group``

@@ -75,3 +75,19 @@ height_engine_2_1,setup_slack_ns,0.04097
 height_engine_2_1,synth_cells,36209
 height_engine_2_1,timed_endpoints,41064
 height_engine_2_1,wire_length_um,265318
+height_engine_k4,bench_latency_cycles,2367
+height_engine_k4,bench_profile_cycles,65536
+height_engine_k4,cell_area_um2,6299.3
+height_engine_k4,core_area_um2,42628.7
+height_engine_k4,die_area_um2,44897.1
+height_engine_k4,excepted_endpoints,720
+height_engine_k4,exceptions,6
+height_engine_k4,hold_slack_ns,0.009214
+height_engine_k4,max_delays_ns,1.25
+height_engine_k4,period_ns,1.25
+height_engine_k4,power_mw,57.2632
+height_engine_k4,setup_slack_ns,0.10287
+height_engine_k4,standard_cell_power_mw,16.4489
+height_engine_k4,synth_cells,33365
+height_engine_k4,timed_endpoints,39108
+height_engine_k4,wire_length_um,230613

@@ -10,7 +10,8 @@ profile as 1,024 AXI4-Stream beats. A byte-wide register ring on its own clock s
 cost weights. The block is flat, in ASAP7 at 800 MHz, with eight SRAM macros: five candidate-slot memories
 and one height history (2048x39), and two line buffers (64x64). Release 2.0 is a 1 GHz grade of the same block, a
 layout of its own with the same outline, pins and function. Release 2.1 adds a no-temporal-reference flag to release
-2.0 in metal only, on its spare cells.
+2.0 in metal only, on its spare cells. Release 3.0 is a derivative at K = 4, the planned value, with seven macros
+and release 2.1's function at 800 MHz, in an outline of its own.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -57,29 +58,29 @@ estimates.
 
 ## Targets and results
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | 1 GHz grade (R19) | release 2.1 (R22) | source |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | 65,536 (15,259 profiles/s at 1 GHz) | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16; R19; R22 |
-| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | 2,370 | 2,370 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16; R19; R22 |
-| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.1 TT, +295.7 FF (goal: at least +10 ps at each) | 1.0 ns at SS: +40.8 ps SS, +124.0 TT, +168.3 FF (goal: at least +10 ps at SS) | 1.0 ns at SS: +41.0 ps SS, +123.5 TT, +168.3 FF (goal: at least +10 ps at SS) | sign-off R11, R13; R16; R19; R22 |
-| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +8.7 ps SS, +3.65 ps FF at a flip-flop; memory inputs +23.1 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF in both modes (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16; R19; R22 |
-| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | sign-off R11, R13; R16; R19; R22 |
-| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 270.1 ps, 46.2 ps over 9,764 sinks (clock network RVT, leaf buffers BUFx10) | 195.6 ps, 27.4 ps over 9,826 sinks | 195.6 ps, 27.4 ps over 9,826 sinks: release 2.0's tree, every clock figure equal | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16; R19; R22 |
-| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,231 routed (85 hold cells added, 19,864 swapped to RVT, none moved) | 36,114 synthesized, 42,460 routed, of which 372 spare cells; taps excluded | 42,460 placed, as release 2.0; 15 spare gates and 4 spare flip-flops used; no cell added, removed, moved or resized (goal) | R05, R09, R13; R16; R19; R22 |
-| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.2); 53.25% on the synthesized netlist, band 53.3 +- 1 | unchanged (frozen check against release 2.0) | sign-off goal and `make utilization`, R11; R13; R16; R19; R22 |
-| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | release 1.2's pins and pin order (frozen check); the same macro places | release 2.0's pins, pin order and cell places (frozen check, base layers) | `scripts/check_floorplan.py` in CI; R13; R16; R19; R22 |
-| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | the same | the same; the change on M2 to M7, V7, M8, V8 and M9 unchanged (frozen check) | sign-off R11, R13 (routing); R16; R19; R22 |
-| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 300 nets, and the repair's | 0 tracks after 5 congestion rounds | the 37 changed nets alone, every other net held as routed | `make route_global`, R10; R13; R16; R19; R22 |
-| SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | 2.85% (own limit 10%) | 2.85% (own limit 10%) | `make vt-mix` on the routed DEF, R11, R13; R16; R19; R22 |
-| trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16; R19; R22 |
-| padding violations | 0 | 0 | 0 | 0 | 0 | 0 | the same; R19; R22 |
-| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | 0; the abstract equals release 1.1's | 0 | 0; the abstract holds release 2.0's pins and obstructions | the same, and `make lef`; R19; R22 |
-| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | sign-off R11, R13; R16; R19; R22 |
-| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | 15 chains of 654 or 655 with the spare flip-flops, one of 244; all shift 512 bits | release 2.0's chains and order; all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16; R19; R22 |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | the same | the same | `make four-state`, R11; R13; R16; R19; R22 |
-| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.646 mW, 5.66% below | 22.490 mW at 1 GHz, no target (release 1.2 scaled to 1 GHz: 20.803 mW) | 22.490 mW at 1 GHz, no target | sign-off R14, R16; R19; R22 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 2.1's design; 8 planted faults on the flag, each fails the bench | R03, R11, R13; R16; R19; R22 |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16; R19; R22 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | 1 GHz grade (R19) | release 2.1 (R22) | release 3.0, K = 4 (R27) | source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| throughput | 65,536 cycles per profile | 65,536 | 65,536 | 65,536 | 65,536 (15,259 profiles/s at 1 GHz) | 65,536 | 65,536 | bench `workload` (`FIGURE profile_cycles`), R11, R13; R16; R19; R22; R27 |
+| latency, last beat after last pixel | at most 3,300 cycles | 2,370 | 2,370 | 2,370 | 2,370 | 2,370 | 2,367 | bench `workload` (`FIGURE latency_cycles`), R11, R13; R16; R19; R22; R27 |
+| pixel clock setup, func | 1.25 ns at SS, 40 ps uncertainty, 5% OCV | +94.3 ps SS, +260.2 TT, +326.8 FF | +94.3 ps SS, +248.9 TT, +317.7 FF | +17.9 ps SS, +202.1 TT, +295.7 FF (goal: at least +10 ps at each) | 1.0 ns at SS: +40.8 ps SS, +124.0 TT, +168.3 FF (goal: at least +10 ps at SS) | 1.0 ns at SS: +41.0 ps SS, +123.5 TT, +168.3 FF (goal: at least +10 ps at SS) | +102.9 ps SS, +245.9 TT, +327.1 FF (goal: at least +10 ps at SS) | sign-off R11, R13; R16; R19; R22; R27 |
+| hold, func and shift | 10 ps uncertainty, met at SS and FF | +20.3 ps SS, +3.3 ps FF (estimate: the worst path ends at a memory pin) | the same | +8.7 ps SS, +3.65 ps FF at a flip-flop; memory inputs +23.1 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | +27.6 ps SS, +8.4 ps FF in both modes (goal: at least +6 ps at FF); memory inputs 24.51 ps at FF against a 20 ps margin (estimate) | +22.7 ps SS, +9.2 ps FF in both modes (goal: at least +6 ps at FF); memory inputs 24.80 ps at FF against a 20 ps margin (estimate) | sign-off R11, R13; R16; R19; R22; R27 |
+| ring clock and shift mode | 20 ns; 10 ns in shift | shift setup +1,058.3 ps at SS; all 36 slack items pass | the same | shift setup +1,015.6 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | shift setup +792.3 ps at SS; all 36 slack items pass | shift setup +1,004.2 ps at SS; all 36 slack items pass | sign-off R11, R13; R16; R19; R22; R27 |
+| pixel clock tree at SS | insertion at most 350 ps, skew at most 80 ps | 199.3 ps, 20.9 ps over 9,760 sinks with the memories | 199.3 ps, 20.9 ps over 9,764 sinks | 270.1 ps, 46.2 ps over 9,764 sinks (clock network RVT, leaf buffers BUFx10) | 195.6 ps, 27.4 ps over 9,826 sinks | 195.6 ps, 27.4 ps over 9,826 sinks: release 2.0's tree, every clock figure equal | 279.8 ps, 53.9 ps over 9,363 sinks (built LVT, made RVT in place, BUFx10 leaves) | `make clock_figures`, R11; `make eco_layout_checks`, R13; R16; R19; R22; R27 |
+| standard cells | about 50,000 | 35,164 synthesized, 38,961 placed, 40,031 routed (296 clock-tree buffers, 1,152 hold cells); taps excluded | 40,146 routed (116 added, 1 removed) | 40,231 routed (85 hold cells added, 19,864 swapped to RVT, none moved) | 36,114 synthesized, 42,460 routed, of which 372 spare cells; taps excluded | 42,460 placed, as release 2.0; 15 spare gates and 4 spare flip-flops used; no cell added, removed, moved or resized (goal) | 33,372 synthesized, 36,017 placed, 38,519 routed (347 clock-tree buffers, 2,170 hold cells, 360 spare cells); taps excluded | R05, R09, R13; R16; R19; R22; R27 |
+| outline | height 1.2 x width, 53% utilization at the freeze; die area at most 51,986 um2 | core 203.202 x 243.810 um, die 208.602 x 249.210 um = 51,985.7 um2; 53.00% on the synthesized netlist | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.2); 53.25% on the synthesized netlist, band 53.3 +- 1 | unchanged (frozen check against release 2.0) | its own: core 188.406 x 226.260 um, die 193.806 x 231.660 um = 44,897.1 um2 (at most 45,700); 52.96% on the synthesized netlist | sign-off goal and `make utilization`, R11; R13; R16; R19; R22; R27 |
+| halos, pin edges, macro orientation | 2 um; pix west, m_axis east, rest north | met | unchanged (frozen check) | unchanged (frozen check) | release 1.2's pins and pin order (frozen check); the same macro places | release 2.0's pins, pin order and cell places (frozen check, base layers) | met, pins placed anew; seven macros unrotated, line buffers at three M8 crossings of each supply | `scripts/check_floorplan.py` in CI; R13; R16; R19; R22; R27 |
+| layers | signals M1 to M7, power M8 and M9 | met; no signal wire on M8 or M9 | the same | the same | the same | the same; the change on M2 to M7, V7, M8, V8 and M9 unchanged (frozen check) | met; no signal wire on M8 or M9 | sign-off R11, R13 (routing); R16; R19; R22; R27 |
+| global routing | no overflow when detailed routing starts | 0 tracks after 3 congestion rounds | incremental route of 235 nets | incremental route of 300 nets, and the repair's | 0 tracks after 5 congestion rounds | the 37 changed nets alone, every other net held as routed | 0 tracks after 1 congestion round | `make route_global`, R10; R13; R16; R19; R22; R27 |
+| SLVT share | at most 28% of instances | 2.77% | 2.77% | 1.54% | 2.85% (own limit 10%) | 2.85% (own limit 10%) | 2.75% | `make vt-mix` on the routed DEF, R11, R13; R16; R19; R22; R27 |
+| trunk wire outside M5 to M7 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make rule_figures`, R11; `make eco_layout_checks`, R13; R16; R19; R22; R27 |
+| padding violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | the same; R19; R22; R27 |
+| shapes on reserved M6/M7 tracks | 0 | 0; the LEF abstract blocks 0 of 1,789 reserved tracks | 0; 0 of 1,789 blocked | 0; the abstract equals release 1.1's | 0 | 0; the abstract holds release 2.0's pins and obstructions | 0 | the same, and `make lef`; R19; R22; R27 |
+| static IR drop | at most 2.5% per rail | 1.39% VDD, 1.55% VSS (estimate: stated memory powers) | the same | 1.39% VDD, 1.55% VSS (estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | 1.19% VDD, 1.35% VSS (goal: at most 1.55%; estimate) | 1.02% VDD, 1.08% VSS (goal: at most 1.55%; estimate) | sign-off R11, R13; R16; R19; R22; R27 |
+| scan | 16 chains, chain 15 ring domain only | 15 chains of 650 and one of 244, all shift 512 bits | chain 14 of 654, all shift 512 bits | as release 1.1, all shift 512 bits | 15 chains of 654 or 655 with the spare flip-flops, one of 244; all shift 512 bits | release 2.0's chains and order; all shift 512 bits | 15 chains of 623 or 624 with the spare flip-flops, one of 244; all shift 512 bits | `make scan-shift`, R11; `make eco_layout_checks`, R13; R16; R19; R22; R27 |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlist | the same | the same | the same | the same | none unknown, RTL and routed netlist | `make four-state`, R11; R13; R16; R19; R22; R27 |
+| standard-cell power at TT | at least 5% below release 1.1 (at most 16.76 mW) | 17.64 mW | 17.645 mW | 16.646 mW, 5.66% below | 22.490 mW at 1 GHz, no target (release 1.2 scaled to 1 GHz: 20.803 mW) | 22.490 mW at 1 GHz, no target | 16.449 mW at 800 MHz (goal: at most 16.646 mW, release 1.2's) | sign-off R14, R16; R19; R22; R27 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 on the patched design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 1.1's design | 29 of 30, 19 of 20 on release 2.1's design; 8 planted faults on the flag, each fails the bench | 28 of 30, 18 of 20 on the derivative's design; 5 planted faults on the K-dependent logic, each fails the bench | R03, R11, R13; R16; R19; R22; R27 |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | 99.9% and 99.2% | R11, R13; R16; R19; R22; R27 |
 
 Figures come from the runs recorded in `runs/`; each record names its commit. The requirements planned
 about 50,000 standard cells; at K = 5, the top of the accepted range, the block has 40,031, of which
@@ -211,6 +212,35 @@ base layer and the power grid above M7 unchanged, and 12 metal masks to make aga
 `doc/layout_release_2_1_change.png` shows the changed nets (highlighted) over release 2.0's cells. `doc/integration.rst`
 lists what differs for the chip team.
 
+## Release 3.0: the four-candidate derivative
+
+Release 3.0 is the block at K = 4, the planned value, with seven macros (four 2048x39 candidate slots, the
+2048x39 height history and the two line buffers), release 2.1's function, the same ports and protocol, 800 MHz
+and every requirement unchanged, in an outline of its own: core 188.406 x 226.26 um, die 193.806 x 231.660 um
+= 44,897.1 um2, from the 53% rule on its first synthesis (`runs/r24_k4_sizing.rst`). It is a new base layout
+with spare groups, signed off as the level `height_engine_k4`.
+
+- `k4/k4_function.patch` sets K = 4 and a 2-bit backpointer in the package, and the slot word, the peak
+  unit's and the divider's indices and the model follow it; `k4/k4_flow.patch` adds to the copy's flow what
+  the derivative's settings ask for (the memory row's place, line buffers at three M8 crossings, spare groups
+  split over two rows in the channels, the clock network made RVT in place, RVT by slack behind the tree, and
+  the ECO stage reading the constraints on extracted wires) and the floorplan check's outline and crossing
+  targets. `make k4_tree` applies release 1.1's, release 2.1's and these patches to a copy in
+  `build/k4/tree/` and writes its cases with its own generator at K = 4.
+- `make k4_test` runs the copy's model tests and holds its cases to release 2.1's
+  (`scripts/compare_k4_cases.py`): every window-row's four candidates are the first four of release 2.1's
+  five, and beats differ only in profiles on a temporal chain with a window-row of four or more groups.
+- `make k4_gds` lays the copy out with `k4/settings_k4.tcl`, `make k4_views` writes its views, `make
+  k4_layout_checks`, `make k4_equiv`, `make k4_signoff`, `make k4_memory_hold` and `make k4_timing` check it,
+  and `make k4_release_views` copies the abstract and timing models into `views/k4/`.
+
+The memory row stands on the south edge against the east edge, the line buffers in the west column, chosen
+over a split of the free width at placement (`runs/r25_k4_floorplan.rst`). The layout took five attempts,
+decided by the standard-cell power goal (`runs/r26_k4_layout.rst`). `doc/layout_k4_spares.png` shows the routed
+derivative with its 30 spare groups.
+
+![Routed derivative with its spare groups](doc/layout_k4_spares.png)
+
 ## Layout of the repository
 
 | folder | contents |
@@ -223,10 +253,11 @@ lists what differs for the chip team.
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
 | `flow/` | one layout script per stage, settings by stage, view scripts |
 | `scripts/` | the project's own checks (floorplan, Vt mix, rule figures, clock figures, LEF tracks, memory-input hold, spare groups), the hold-cell counts, the timing by unit at another period, port arcs of the timing models and power by class |
-| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/`, `views/release_1_2/`, `views/grade_1ghz/` and `views/release_2_1/`, of releases 1.1, 1.2, the 1 GHz grade and release 2.1 (`make eco_release_views`, `make power_release_views`, `make grade_release_views`, `make r21_release_views`) |
+| `views/` | the LEF abstract and Liberty models of release 1.0 (`make release_views`) and, in `views/release_1_1/`, `views/release_1_2/`, `views/grade_1ghz/`, `views/release_2_1/` and `views/k4/`, of releases 1.1, 1.2, the 1 GHz grade, release 2.1 and release 3.0 (`make eco_release_views`, `make power_release_views`, `make grade_release_views`, `make r21_release_views`, `make k4_release_views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1, 1.2, the 1 GHz grade and release 2.1, and the locked limits of both clock grades |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1, 1.2, the 1 GHz grade, release 2.1 and release 3.0, and the locked limits of both clock grades and of the derivative |
 | `grade/` | the 1 GHz grade: its patch, settings file, make include and picture script |
+| `k4/` | release 3.0, the four-candidate derivative: its function and flow patches, settings files, make include, placement picture script and the case comparison's tests |
 | `eco/` | release 1.1: the patch, the cone finder, the ECO layout and finish scripts and their make include; release 1.2: the power analysis, the swap and hold-cell ECO, its finish and its make include; release 2.1: the patch, the spare-cell planner, the ECO layout, splice, import and finish scripts and their make include |
 | `doc/` | specification, interface, integration notes and the design review, in reStructuredText |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -242,7 +273,10 @@ grade its copy's model tests and case comparison with `signoff run signoff/heigh
 lock,design,bench` (`make grade_check`; coverage is release 1.1's, whose RTL the grade keeps, and is left
 to the whole sign-off) and its placement with `signoff run --early` (`make grade_early`), and for release 2.1 its
 copy's model tests and case comparison with `signoff run signoff/height_engine_2_1.toml --only lock,design,bench`
-(`make r21_check`).
+(`make r21_check`), and for release 3.0 its copy's model tests and case comparison with `signoff run
+signoff/height_engine_k4.toml --only lock,design,bench` (`make k4_check`), its placement with `signoff run
+--early` (`make k4_early`) and its floorplan check (`make k4_floorplan_check`). `make ci` runs these steps two
+make jobs at a time, each with `THREADS`, so that the derivative's run beside the main flow's.
 
 The project needs the installed tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3
 with NumPy and pytest, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
@@ -263,12 +297,29 @@ finally the 1 GHz grade, whose layout is built beside release 1.0's, with its si
 same as release 1.0's, the memory-input hold check, the spare report and the equivalence of its netlist
 with its RTL) and the timing by unit at 1.0 ns of release 1.0 and of the grade, and last release 2.1 on the
 grade's database, with its sign-off, its own checks, the equivalence of its netlist with its RTL, the memory-input
-hold check and the timing by unit. `SIGNOFF_FLAGS=--release`
+hold check and the timing by unit, and release 3.0, whose layout is built beside release 1.0's and the
+grade's, with its sign-off, its own checks (release 1.0's, the floorplan check, the spare report, the
+memory-input hold check), the equivalence of its netlist with its synthesis, the timing by unit and its port
+arcs. `SIGNOFF_FLAGS=--release`
 runs the release bars, and `SIGNOFF_JOBS` sets the sign-off command's jobs apart from the layout's pinned
 `THREADS`.
 
 ## Open items
 
+- Release 3.0: four mutants survive on the derivative's design, two of 30 (the candidate sorter's
+  `sorted_count[8]` inverted and `sorted_strength[79]` held at 0) and two of 20 in control (the ring's commit
+  test inverted in `ring.refused`, and the pixel reset held off `path_cost.stage4_valid`). No better test was
+  written: the bench holds the sign-off command's maximum of 12 runs, and a changed case generator would
+  change the frames that the case comparison holds equal to release 2.1's (R27).
+- Release 3.0: the planted fault `tests/cases/fault_k4_topk_last_tie.patch` (a tie at the fourth place of the
+  top-four list lost to the new group) passes the bench, because no tied candidate of the cases lies on a
+  chosen path. It stays as a listed miss, outside the configuration's faults.
+- Release 3.0: its clock is later than the other releases' (insertion 279.8 ps and skew 53.9 ps at SS), so
+  its output arcs are about 160 ps longer at SS than release 2.1's (461.5 ps to `m_axis_tvalid`), within
+  the port budgets that sign-off checks. The top must balance its tree to the derivative's own models.
+- Release 3.0: the memory-input margin (24.80 ps at FF against 20 ps) rests on the kit flip-flop analogy, as
+  for releases 1.2 to 2.1, and its hold at FF of 9.2 ps leaves 3.2 to 5.2 ps after the 4 to 6 ps that flat
+  chip timing takes.
 - Two mutants survive (see `runs/r03_mutants.rst`); neither can be reached by a test, and the bars pass.
 - The memories have no layout in the kit and typical-only timing views: their paths, power and the drop
   are estimates, the GDS holds them as empty cells, and LVS took them as black boxes.

@@ -289,6 +289,12 @@ A whole CI run on a fresh clone of commit 22f8458, with an empty home folder, pa
 56 seconds of wall time while the release run R23 shared the machine; a run on commit ed5afba passed in 17
 minutes 15 seconds.
 
+With release 3.0, ``make ci`` also runs the derivative's ``k4_check`` (model tests, case comparison with
+release 2.1 and its tests, ``lock``, ``design`` and ``bench``), ``k4_early`` and ``k4_floorplan_check``, and runs all
+its steps two make jobs at a time, each with four threads (design review D5). A whole CI run on a fresh clone of
+the release commit f27148d, with an empty home folder, passed (exit 0) in 15 minutes 17 seconds of wall time,
+while the release run R28 shared the machine.
+
 The derivative's scripts were seen to fail on these inputs (the derivative's copy and layout, R26):
 
 .. list-table::

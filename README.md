@@ -361,7 +361,7 @@ runs the release bars, and `SIGNOFF_JOBS` sets the sign-off command's jobs apart
   routed again as a whole, not only by a branch to its new pin; the extracted timing of every path through
   them was read (R21, R22).
 - Release 2.1: the equivalence job of `make r21_equiv` pairs the spare flip-flops with the new registers by the
-  plan's rename list; without it eqcheck ended with no answer (R22). Sign-off's own equivalence check needed
+  plan's rename list; without it the equivalence checker ended with no answer (R22). Sign-off's own equivalence check needed
   no list.
 - Release 2.1: the spare groups 13 and 14, next to the output unit, have no NAND2, NOR2, AOI21, OAI21, XOR2 or
   flip-flop left, and group 12 no two-input gate; a later change there must reach farther groups.

@@ -260,3 +260,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 23,702 (6,299 cells, 17,403 macros)
      - r27_k4_signoff.rst
+   * - R28
+     - releases 1.0 to 3.0: clean checkout, make signoff --release, SIGNOFF PASS for all six
+     - +102.9 (release 3.0)
+     - 0
+     - +9.2 (FF, release 3.0)
+     - 0 after 1 round (release 3.0)
+     - 0
+     - 23,702 (6,299 cells, 17,403 macros; release 3.0)
+     - r28_k4_clean_run.rst

@@ -22,15 +22,15 @@ row, and the M9 power straps. `doc/layout_placed.png` shows the placed cells of 
 **Status: signed off. Release 1.0 is commit f3b33b9; release 1.1, which adds the fusion-conflict flag
 as an ECO on release 1.0's routed database, is commit ae2c2db; release 1.2, which recovers standard-cell
 power on release 1.1's routed database, is commit a006b81; release 2.0, the 1 GHz grade, a new layout of
-release 1.1's function with the same outline and pins, is commit 47a5b42; and release 2.1, which adds the
-no-temporal-reference flag to release 2.0 in metal only, on its spare cells, is commit b6d988d.** A clean
-checkout of b6d988d ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 152 minutes:
-`SIGNOFF PASS height_engine: 29 passed`, `SIGNOFF PASS height_engine_1_1: 31 passed`, `SIGNOFF PASS
-height_engine_1_2: 30 passed` and `SIGNOFF PASS height_engine_1ghz: 30 passed`, whose final DEFs are
-byte-identical to R20's, `SIGNOFF PASS height_engine_2_1: 31 passed` for release 2.1, whose DEF equals
-R22's, and "make signoff: every step passed" (`runs/r23_release_2_1_clean_run.rst`; the lock check was not
-applicable in that checkout's folder, and `signoff lock` passes in the project). The grade's run was R20
-(`runs/r20_grade_clean_run.rst`), release 1.2's R17 (`runs/r17_release_1_2_clean_run.rst`).
+release 1.1's function with the same outline and pins, is commit 47a5b42; release 2.1, which adds the
+no-temporal-reference flag to release 2.0 in metal only, on its spare cells, is commit b6d988d; and release
+3.0, the four-candidate derivative in an outline of its own, is commit f27148d.** A clean checkout of f27148d
+ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder in 96 minutes: `SIGNOFF PASS
+height_engine: 30 passed`, `SIGNOFF PASS height_engine_1_1: 32 passed`, `SIGNOFF PASS height_engine_1_2: 31
+passed`, `SIGNOFF PASS height_engine_1ghz: 31 passed` and `SIGNOFF PASS height_engine_2_1: 32 passed`, whose
+final DEFs are byte-identical to R23's, `SIGNOFF PASS height_engine_k4: 31 passed` for release 3.0, whose DEF
+equals R27's, and "make signoff: every step passed" (`runs/r28_k4_clean_run.rst`). Release 2.1's clean run
+was R23 (`runs/r23_release_2_1_clean_run.rst`), the grade's R20 and release 1.2's R17.
 
 Release 1.0: a clean checkout of f3b33b9 ran `make signoff SIGNOFF_FLAGS=--release` from an empty build
 folder in 38 minutes and gave `SIGNOFF PASS` (30 checks passed in the `func` and `shift` modes at SS, TT
@@ -310,7 +310,13 @@ runs the release bars, and `SIGNOFF_JOBS` sets the sign-off command's jobs apart
   `sorted_count[8]` inverted and `sorted_strength[79]` held at 0) and two of 20 in control (the ring's commit
   test inverted in `ring.refused`, and the pixel reset held off `path_cost.stage4_valid`). No better test was
   written: the bench holds the sign-off command's maximum of 12 runs, and a changed case generator would
-  change the frames that the case comparison holds equal to release 2.1's (R27).
+  change the frames that the case comparison holds equal to release 2.1's (R27). A reading of the RTL, with
+  nothing simulated, finds two of them reachable from the ports: the inverted bit is bit 0 of the second
+  entry's count, which divides the position of a second group kept in the same beat, and the inverted commit
+  test refuses a register write in the ring cycle after a pixel reset, before the shadow load starts. Bit 19
+  of a strength can be set (the derivative reaches 559,581), but only four groups of that strength in one
+  beat would put it in the fourth entry, and the lost reset on `stage4_valid` shows only after a reset of a
+  single cycle. Unit benches for the first two are still to be written.
 - Release 3.0: the planted fault `tests/cases/fault_k4_topk_last_tie.patch` (a tie at the fourth place of the
   top-four list lost to the new group) passes the bench, because no tied candidate of the cases lies on a
   chosen path. It stays as a listed miss, outside the configuration's faults.

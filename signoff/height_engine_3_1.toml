@@ -1,0 +1,76 @@
+include = "signoff/height_engine_k4.limits.toml"
+# release 3.1: the four-candidate derivative with the list-full flag, from its patched copy
+design = "$build/release_3_1/design.json"
+
+# the build folder, so a run can judge another build: -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/release_3_1/build/synth/height_engine.v"
+def = "$build/release_3_1/finish/height_engine.def"
+gds = "$build/release_3_1/finish/height_engine.gds"
+
+# functional mode: both clocks at their own periods, scan_en held low
+[[mode]]
+name = "func"
+sdc = ["$build/release_3_1/tree/constraints/func.sdc"]
+
+# scan shift: both clocks at 100 MHz, scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["$build/release_3_1/tree/constraints/shift.sdc"]
+
+# release 3.1's abstract and timing models, committed beside the derivative's and built again by make r31_views
+[[rebuilt]]
+committed = "views/release_3_1/height_engine.lef"
+built = "$build/release_3_1/views/height_engine.lef"
+
+[[rebuilt]]
+committed = "views/release_3_1/height_engine_*.lib"
+built = "$build/release_3_1/views/height_engine_*.lib"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after the first global placement, the spare flip-flops with them"
+
+# GOALS AND FROZEN: to be set from the plan run
+
+# resets arrive asynchronously and pass through reset_sync in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each domain's raw reset reaches only the two-stage reset synchronizer of that domain"
+
+# four-phase handshake levels between the pixel and ring domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossing.load_acknowledge", "crossing.load_request", "crossing.pixel_reload_wanted", "crossing.ring_resetting", "crossing.status_acknowledge", "crossing.status_request"]
+reason = "load and status handshake levels, each bit through its own two-flop sync_cell"
+
+# the ring registers are loaded into the shadow copy only while the synchronized load request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["ring.control", "ring.fuse_tolerance", "ring.negative0", "ring.negative1", "ring.positive0", "ring.positive1", "ring.reference0", "ring.reference1", "ring.weight_gap", "ring.weight_spatial", "ring.weight_strength", "ring.weight_temporal"]
+to = ["crossing.shadow_config"]
+reason = "held data: the ring registers refuse writes from the load request until its acknowledge has been seen, and the shadow copy loads only while the synchronized request is high"
+
+# the held status register is copied into the ring domain only on the synchronized acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.status_held"]
+to = ["crossing.status_abandoned", "crossing.status_errors", "crossing.status_frames"]
+reason = "held data: status_held changes only at a capture before the acknowledge rises, and the ring copies it only after the synchronized acknowledge"
+
+# FAULTS: to be written

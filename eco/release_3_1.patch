@@ -1,3 +1,49 @@
+diff --git a/model/height_model.py b/model/height_model.py
+index c5f9dd0..95fa51b 100644
+--- a/model/height_model.py
++++ b/model/height_model.py
+@@ -350,7 +350,7 @@ def to_signed16(value):
+     return value - 0x10000 if value & 0x8000 else value
+ 
+ 
+-def output_beat(entry0, entry1, row, frame_tag, config, last, no_temporal=False):
++def output_beat(entry0, entry1, row, frame_tag, config, last, no_temporal=False, list_full=False):
+     (position0, confidence0), (position1, confidence1) = entry0, entry1
+     height0 = position0 - config.reference[0] if confidence0 > 0 else 0
+     height1 = position1 - config.reference[1] if confidence1 > 0 else 0
+@@ -368,7 +368,8 @@ def output_beat(entry0, entry1, row, frame_tag, config, last, no_temporal=False)
+     else:
+         fused = 0
+     data = (height0 & 0xFFFF) | (height1 & 0xFFFF) << 16 | (fused & 0xFFFF) << 32
+-    data |= (confidence0 & 0x1F) << 48 | int(no_temporal) << 53 | conflict << 55 | (confidence1 & 0x1F) << 56
++    data |= (confidence0 & 0x1F) << 48 | int(no_temporal) << 53 | int(list_full) << 54 | conflict << 55
++    data |= (confidence1 & 0x1F) << 56
+     user = (row & 0x3FF) << 4 | (frame_tag & 0xF)
+     return Beat(data, user, bool(last))
+ 
+@@ -396,6 +397,11 @@ def frame_candidates(frame, config, candidates=CANDIDATES):
+             for w in range(2)]
+ 
+ 
++def full_lists(per_window):
++    """Per row, whether either window-row kept a candidate in its last slot."""
++    return [any(per_window[w][r][-1].present for w in range(2)) for r in range(len(per_window[0]))]
++
++
+ def process_frame(frame, config, frame_tag, history=None, temporal_on=False,
+                   candidates=CANDIDATES):
+     """Profile of one complete frame.
+@@ -413,8 +419,9 @@ def process_frame(frame, config, frame_tag, history=None, temporal_on=False,
+         heights.append(backtrack(words, final))
+     rows = len(heights[0])
+     entries = [(heights[0][r], heights[1][r]) for r in range(rows)]
++    full = full_lists(per_window)
+     # every beat of a path chosen without the temporal cost carries the no-temporal-reference flag
+-    beats = [output_beat(entries[r][0], entries[r][1], r, frame_tag, config, r == 0, not temporal_on)
++    beats = [output_beat(entries[r][0], entries[r][1], r, frame_tag, config, r == 0, not temporal_on, full[r])
+              for r in range(rows - 1, -1, -1)]
+     return FrameResult(per_window, entries, beats)
+ 
 diff --git a/rtl/backtrack_unit.sv b/rtl/backtrack_unit.sv
 index 79487f6..7a6d228 100644
 --- a/rtl/backtrack_unit.sv
@@ -130,3 +176,111 @@ index c76c498..d6d4ff1 100644
                         !current_temporal_on, queue_head.confidence0,
                         queue_head.fused, queue_head.height1, queue_head.height0};
        m_axis_tlast <= load_last;
+diff --git a/tests/test_model.py b/tests/test_model.py
+index 3b0e085..e630159 100644
+--- a/tests/test_model.py
++++ b/tests/test_model.py
+@@ -1,4 +1,5 @@
+ import sys
++from dataclasses import replace
+ from pathlib import Path
+ 
+ import numpy as np
+@@ -353,3 +354,97 @@ def test_path_through_the_last_slot_backtracks_to_it():
+     heights = model.backtrack(words, final)
+     assert [position for position, _ in heights] == [0x1000 + 16 * r for r in range(16)]
+     assert all(confidence > 0 for _, confidence in heights)
++
++
++def list_full_bit(beat):
++    return (beat.data >> 54) & 1
++
++
++def test_list_full_flag_is_bit_54_alone():
++    config = model.FrameConfig()
++    for entry0, entry1 in (((0x2040, 3), (0x2060, 9)), ((0x2001, 4), (0x3000, 7)), ((0, 0), (0, 0))):
++        for no_temporal in (False, True):
++            plain = model.output_beat(entry0, entry1, 9, 0x5, config, False, no_temporal)
++            flagged = model.output_beat(entry0, entry1, 9, 0x5, config, False, no_temporal, list_full=True)
++            assert list_full_bit(plain) == 0
++            assert flagged.data == plain.data | 1 << 54
++            assert flagged.expect_word() ^ plain.expect_word() == 1 << 54
++
++
++def lines_row(count, first=30):
++    # narrow groups of falling strength 40 samples apart; a count of 0 gives a dark row
++    d = np.zeros(model.WINDOW_PIXELS, dtype=np.int64)
++    for index in range(count):
++        start = first + 40 * index
++        strength = 90000 - 4000 * index
++        d[start:start + 3] = (strength, 5, -strength)
++    return d
++
++
++def samples_frame(counts):
++    """Derivative samples (rows, 2, pixels) whose window-rows hold these numbers of groups."""
++    samples = np.zeros((len(counts), 2, model.WINDOW_PIXELS), dtype=np.int64)
++    for r, pair in enumerate(counts):
++        for w in range(2):
++            samples[r, w] = lines_row(pair[w])
++    return samples
++
++
++def test_full_lists_follow_the_last_slot_of_either_window():
++    config = model.FrameConfig()
++    counts = [(0, 0), (3, 3), (4, 0), (0, 4), (4, 4), (5, 2), (2, 6), (model.CANDIDATES - 1, 1)]
++    samples = samples_frame(counts)
++    per_window = [[model.window_candidates(samples[r, w], config, w) for r in range(len(counts))] for w in range(2)]
++    expected = [max(pair) >= model.CANDIDATES for pair in counts]
++    assert model.full_lists(per_window) == expected
++    assert expected == [False, False, True, True, True, True, True, False]
++
++    # a disabled window keeps no candidate, so its groups never fill a list
++    for enable, wanted in ((0x1, [False, False, True, False, True, True, False, False]),
++                           (0x2, [False, False, False, True, True, False, True, False]),
++                           (0x0, [False] * len(counts))):
++        disabled = replace(config, window_enable=enable)
++        per_window = [[model.window_candidates(samples[r, w], disabled, w) for r in range(len(counts))]
++                      for w in range(2)]
++        assert model.full_lists(per_window) == wanted, enable
++
++
++def pixel_lines(centers, amplitude=200.0):
++    axis = np.arange(model.WINDOW_PIXELS)
++    pixels = sum(amplitude * np.exp(-0.5 * ((axis - c) / 1.8) ** 2) for c in centers)
++    return np.rint(pixels).astype(np.int64)
++
++
++def test_flag_on_the_beats_of_rows_with_a_full_list():
++    config = model.FrameConfig()
++    frame = np.zeros((model.ROWS, 2, model.WINDOW_PIXELS), dtype=np.int64)
++    frame[:, 0] = pixel_lines((60,))
++    frame[:, 1] = pixel_lines((120,))
++    frame[100:110, 0] = pixel_lines((30, 60, 90, 150))
++    frame[400:405, 1] = pixel_lines((40, 80, 120, 160, 200))
++    frame[700:703, 1] = pixel_lines((40, 80, 120))
++    result = model.process_frame(frame, config, 6)
++
++    groups = [[len(model.find_groups_fast(samples, config.positive_threshold[w], config.negative_threshold[w]))
++               for w, samples in enumerate(pair)] for pair in model.derivative(model.smooth(frame))]
++    full_rows = {r for r, pair in enumerate(groups) if max(pair) >= model.CANDIDATES}
++    assert 100 in full_rows and 404 in full_rows and 702 not in full_rows
++    flagged = {beat.user >> 4 for beat in result.beats if list_full_bit(beat)}
++    assert flagged == full_rows
++
++    # the flag is the only difference to the beats built without it
++    for beat, (r, entries) in zip(result.beats, reversed(list(enumerate(result.heights)))):
++        plain = model.output_beat(entries[0], entries[1], r, 6, config, r == 0, True)
++        assert beat.data == plain.data | list_full_bit(beat) << 54
++        assert (beat.user, beat.last) == (plain.user, plain.last)
++
++
++def test_abandoned_profile_keeps_the_flag_of_each_row():
++    config = model.FrameConfig()
++    for full0, full1 in ((True, False), (False, True), (True, True), (False, False)):
++        beats = [model.output_beat((0x2100, 4), (0x2100, 4), r, 6, config, r == 0, False,
++                                   full0 if r == 1023 else full1 if r == 1022 else not full1)
++                 for r in range(1023, -1, -1)]
++        short = model.abandoned(beats)
++        assert [list_full_bit(beat) for beat in short] == [int(full0), int(full1)]
++        assert short[1].last and short[1].user >> 4 == 1022

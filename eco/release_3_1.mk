@@ -31,9 +31,12 @@ $(R31_DIR)/design.json: $(R31_DIR)/tree.sha256 $(R31_BASE_DIR)/design.json eco/d
 	cd $(R31_TREE) && python3 model/gen_cases.py > $(abspath $(R31_DIR))/gen_cases.log
 	python3 eco/design_json.py $(R31_TREE) $@
 
-# model tests of the copy
+# model tests of the copy, and its cases against release 3.0's: bit 54 alone may differ in the runs that
+# release 3.1 keeps, and the runs changed for its tests follow the model
 r31_test: $(R31_DIR)/design.json
 	cd $(R31_TREE) && python3 -m pytest -q tests
+	python3 scripts/compare_3_1_cases.py --before $(R31_BASE_TREE) --after $(R31_TREE)
+	K4_TREE=$(abspath $(R31_BASE_TREE)) R31_TREE=$(abspath $(R31_TREE)) python3 -m pytest -q eco/tests
 
 # the same and the copy's bench, for continuous integration; coverage, mutants and the planted faults are left
 # to the whole sign-off

@@ -1,3 +1,217 @@
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 6afa797..817f3ea 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -30,6 +30,19 @@ RELOAD_EARLIEST = 24
+ RELOAD_LATEST = 600
+ HOLD_CYCLES = 2 * FRAME_CYCLES + 20000
+ 
++# exact bench timing. After a ring_wait that waits for a ring command, the pixel side stands a fixed fraction of a
++# cycle after a ring-clock edge, and frames, beats and idle cycles move it by whole pixel cycles. A ring write
++# queued r cycles past a multiple of RING_CYCLE from there, and followed only by idle cycles before a pixel reset,
++# completes in the one ring cycle in which the reload is wanted and no load is busy when the idle count lies in
++# RELOAD_WRITE_IDLE less r: the reset's two synchronizer stages, the flag's crossing into the ring domain and the
++# three bytes of the packet set these bounds.
++RING_CYCLE = 16
++RELOAD_WRITE_IDLE = (37, 52)
++
++# the last candidate of row 1023, window 1, is in the path cost's third stage this many cycles after a frame's
++# last beat, so a one-cycle pixel reset then leaves its stage-4 valid without a reset as the only stage running
++LAST_CANDIDATE_CYCLES = 102
++
+ 
+ class RaceError(Exception):
+     pass
+@@ -641,6 +654,59 @@ def scenes_ranking(patterns, config):
+     return guides, sums, lists
+ 
+ 
++# a tie at the fourth place of the list, and a weaker group closing in the beat of a stronger one, each on the path
++
++TIE_STRONG = (20, 45, 70)
++TIE_PATH = 130
++TIE_OTHER = 170
++PAIR_PATH = 96
++PAIR_OTHER = 102
++TIE_HOLD = 2000
++
++
++def tie_rows():
++    path = gaussian(TIE_PATH, 1.8, 120)
++    strong = sum(gaussian(c, 1.8, 200) for c in TIE_STRONG)
++    pair_path = gaussian(PAIR_PATH, 0.9, 130)
++    return {
++        # three stronger lines, then the path's line and a later copy of it, equal in strength
++        "tie": clipped(strong + path + gaussian(TIE_OTHER, 1.8, 120)),
++        "tie guide": clipped(path),
++        # the path's line closes in the beat of a stronger line, so it is the beat's second group
++        "pair": clipped(pair_path + gaussian(PAIR_OTHER, 0.9, 230)),
++        "pair guide": clipped(pair_path),
++    }
++
++
++def check_tie_rows(rows, config):
++    tie = row_spans(rows["tie"], config)
++    if len(tie) != 5 or tie[3][2] != tie[4][2] or min(span[2] for span in tie[:3]) <= tie[3][2]:
++        raise RuntimeError("ranking: the path's line must tie the last group at the fourth place")
++    pair = row_spans(rows["pair"], config, 1)
++    if len(pair) != 2 or pair[0][1] // 8 != pair[1][1] // 8 or pair[0][2] >= pair[1][2]:
++        raise RuntimeError("ranking: the path's line must close in the beat of a stronger group")
++
++
++def scene_ties(patterns, config):
++    rows = tie_rows()
++    check_tie_rows(rows, config)
++    index = {name: patterns.get(("ties", name), lambda g, p=pixels: p) for name, pixels in rows.items()}
++    scene = np.zeros((model.ROWS, 2), dtype=np.int64)
++    blocks(scene, 0, index["tie guide"], index["tie"])
++    blocks(scene, 1, index["pair guide"], index["pair"])
++    return scene
++
++
++def check_tie_paths(scene, result):
++    # rows inside a test block, whose neighbours smooth to the same line
++    inside = [r for r in range(1, model.ROWS - 1) if len(set(scene[r - 1:r + 2, 0])) == 1 and r // RANKING_BLOCK % 2]
++    for r in inside:
++        fourth = result.candidates[0][r][3]
++        weaker = result.candidates[1][r][1]
++        if result.heights[r][0][0] != fourth.position or result.heights[r][1][0] != weaker.position:
++            raise RuntimeError(f"ranking: the path leaves the tied or the weaker line at row {r}")
++
++
+ # profiles chosen without the temporal cost: the first two complete frames after a reset
+ 
+ TEMPORAL_HOLD = 2000
+@@ -715,9 +781,43 @@ class Run:
+         self.completed_since_reset = []
+         self.queued_with_frame = []
+         self.pending_hold = None
++        self.aligned = None
++        self.ring_fresh = False
++        self.ring_since_alignment = 0
++        self.reload_write = None
+ 
+     def emit(self, line):
+         self.lines.append(line)
++        self.follow_bench(line.split())
++
++    def follow_bench(self, words):
++        """Pixel cycles since the bench last stood at a known phase of the ring clock, where it is exact."""
++        command = words[0]
++        if command in ("ready", "ready_hold", "expect_cut", "end"):
++            return
++        if command.startswith("ring_") and command != "ring_wait":
++            if (command == "ring_write" and self.aligned is not None and self.ring_since_alignment == 0):
++                self.reload_write = {"address": int(words[1], 16), "queued": self.aligned, "idle": 0}
++            else:
++                self.reload_write = None
++            self.ring_since_alignment += 1
++            self.ring_fresh = True
++            return
++        if command == "idle" and self.reload_write is not None:
++            self.reload_write["idle"] += int(words[1])
++        elif command != "idle":
++            self.reload_write = None
++        if command == "ring_wait":
++            self.aligned = 0 if self.ring_fresh else None
++            self.ring_since_alignment = 0
++        elif self.aligned is not None and command in ("idle", "beats"):
++            self.aligned += int(words[-1] if command == "idle" else words[3])
++        elif self.aligned is not None and command == "frame":
++            options = dict(zip(words[3::2], (int(word) for word in words[4::2])))
++            self.aligned += options.get("rows", model.ROWS) * ROW_CYCLES - options.get("skip", 0) * ROW_CYCLES // 2
++        else:
++            self.aligned = None
++        self.ring_fresh = False
+ 
+     # time and configuration
+ 
+@@ -1070,7 +1170,24 @@ class Run:
+         self.land_ring(until=self.time + cycles - RING_SETTLED)
+         self.advance(cycles)
+ 
++    def land_reload_write(self):
++        """A write timed to complete in the first ring cycle of the reload, which must accept it."""
++        timed = self.reload_write
++        if timed is None or len(self.inflight) != 1 or self.inflight[0][1][0] != "write":
++            return
++        _, address, value, expect = self.inflight[0][1]
++        first, last = (bound - timed["queued"] % RING_CYCLE for bound in RELOAD_WRITE_IDLE)
++        if not first <= timed["idle"] <= last:
++            return
++        if expect != "accepted" or address not in model.REGISTER_MASK:
++            raise RaceError(f"{self.name}: the write timed into the reload must be an accepted register write")
++        if self.busy() or self.time - self.last_load < RING_SETTLED:
++            raise RaceError(f"{self.name}: the write timed into the reload meets another load")
++        self.registers[address] = value & model.REGISTER_MASK[address]
++        self.inflight = []
++
+     def pixel_reset(self, cycles):
++        self.land_reload_write()
+         self.check_inflight_before("a pixel reset")
+         cut = []
+         for profile in self.profiles:
+@@ -1173,14 +1290,27 @@ def run_reset_pixel_odd(patterns):
+     run.ring_write(0x02, 0x40)
+     run.ring_wait()
+     run.frame(1, 2, rows=10)
++
++    # a write in the first ring cycle in which the reload is wanted is accepted, and the reload takes it
++    run.ring_write(0x04, 0x30)
++    run.idle(sum(RELOAD_WRITE_IDLE) // 2)
+     run.pixel_reset(20)
+-    run.ring_write(0x12, run.registers[0x12], expect="any")
++    if run.registers[0x04] != 0x30:
++        raise RuntimeError("reset_pixel_odd: the write is not timed into the reload")
+     run.beats(0, 0, 32, 3)
+     run.idle(1000)
+     run.frame(1, 4)
+     run.frame(2, 5)
+     run.frame(2, 6)
+     run.wait_output()
++
++    # a one-cycle reset while the last candidate of a frame is in the path cost, and a frame after it
++    run.frame(0, 7)
++    run.idle(LAST_CANDIDATE_CYCLES)
++    run.pixel_reset(1)
++    run.idle(1000)
++    run.frame(1, 8)
++    run.wait_output()
+     run.ring_wait()
+     run.end()
+     return run
+@@ -1475,7 +1605,7 @@ def run_ranking(patterns):
+     # own costs are zero, so only distances and candidate order choose the path
+     registers = {0x12: 0x00}
+     config = model.config_from_registers(registers)
+-    run = Run("ranking", patterns, list(scenes_ranking(patterns, config)))
++    run = Run("ranking", patterns, list(scenes_ranking(patterns, config)) + [scene_ties(patterns, config)])
+     start(run)
+     for address, value in sorted(registers.items()):
+         run.ring_write(address, value)
+@@ -1492,6 +1622,22 @@ def run_ranking(patterns):
+     uncommitted = model.process_frame(run.frames[1], model.config_from_registers(run.registers), 4, history, True)
+     if run.profiles[-1].beats == uncommitted.beats:
+         raise RuntimeError("ranking: the uncommitted reference does not change the profile")
++
++    # without the temporal cost only distances choose the path, which stays on the tied and the weaker line
++    run.ring_write(0x14, 0x00)
++    run.ring_commit()
++    run.ring_wait()
++    expected = model.process_frame(run.frames[3], model.config_from_registers(run.registers), 5,
++                                   run.engine.history[run.engine.parity], run.engine.complete_frames >= 2)
++    check_tie_paths(run.scenes[3], expected)
++
++    # ready falls after a beat, so the next one is held while the queue head has the other list-full flag
++    flags = [beat.data >> 54 & 1 for beat in expected.beats]
++    held = next(i for i in range(24, model.ROWS - 1) if flags[i] != flags[i + 1])
++    run.ready_hold(model.ROWS - held, 5, TIE_HOLD)
++    run.frame(3, 5)
++    if run.profiles[-1].beats != expected.beats:
++        raise RuntimeError("ranking: the tie frame's profile is not the one checked")
+     run.wait_output()
+     run.idle(1000)
+     run.ring_read(0x03)
 diff --git a/model/height_model.py b/model/height_model.py
 index c5f9dd0..95fa51b 100644
 --- a/model/height_model.py
@@ -177,7 +391,7 @@ index c76c498..d6d4ff1 100644
                         queue_head.fused, queue_head.height1, queue_head.height0};
        m_axis_tlast <= load_last;
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 3b0e085..e630159 100644
+index 3b0e085..cd15006 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -1,4 +1,5 @@
@@ -186,7 +400,7 @@ index 3b0e085..e630159 100644
  from pathlib import Path
  
  import numpy as np
-@@ -353,3 +354,97 @@ def test_path_through_the_last_slot_backtracks_to_it():
+@@ -353,3 +354,139 @@ def test_path_through_the_last_slot_backtracks_to_it():
      heights = model.backtrack(words, final)
      assert [position for position, _ in heights] == [0x1000 + 16 * r for r in range(16)]
      assert all(confidence > 0 for _, confidence in heights)
@@ -284,3 +498,45 @@ index 3b0e085..e630159 100644
 +        short = model.abandoned(beats)
 +        assert [list_full_bit(beat) for beat in short] == [int(full0), int(full1)]
 +        assert short[1].last and short[1].user >> 4 == 1022
++
++
++def timed_write_run(idle, before=640):
++    sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
++    import gen_cases
++
++    patterns = gen_cases.Patterns()
++    run = gen_cases.Run("timed", patterns, [])
++    gen_cases.start(run)
++    run.idle(5000)
++    run.ring_read(0x00)
++    run.ring_wait()
++    run.idle(before)
++    run.ring_write(0x04, 0x30)
++    run.idle(idle)
++    return gen_cases, run
++
++
++def test_write_timed_into_the_reload_is_accepted_inside_its_window():
++    gen_cases, _ = timed_write_run(0)
++    first, last = gen_cases.RELOAD_WRITE_IDLE
++    for idle in (first, last):
++        _, run = timed_write_run(idle)
++        run.pixel_reset(20)
++        assert run.registers[0x04] == 0x30
++        assert run.lines[-3:] == ["ring_write 04 30", f"idle {idle}", "pixel_reset 20"]
++        run.idle(1000)
++        assert run.shadow.reference[1] == 0x2030
++
++    # a queue time past a ring-cycle boundary moves the window by as many cycles
++    _, run = timed_write_run(first - 3, before=640 + 3)
++    run.pixel_reset(20)
++    assert run.registers[0x04] == 0x30
++
++    # outside the window the write meets the reload's handshake, and the generator refuses the script
++    for idle in (first - 1, last + 1):
++        _, run = timed_write_run(idle)
++        try:
++            run.pixel_reset(20)
++        except gen_cases.RaceError:
++            continue
++        raise AssertionError(f"a write {idle} cycles before the reset was taken as timed")

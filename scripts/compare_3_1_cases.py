@@ -14,6 +14,10 @@ from compare_k4_cases import (CASE_SUFFIXES, BadInput, dispatch, expect_profiles
 FLAG_BIT = 54
 FULL_GROUPS = 4
 
+# runs changed for release 3.0's open tests: the write timed into the reload and the one-cycle reset
+# (reset_pixel_odd), the tie at the fourth place, the weaker group of a beat on the path and the held flag (ranking)
+CHANGED_RUNS = "reset_pixel_odd,ranking"
+
 
 # replay of a script through the after tree's generator, with its model or without
 
@@ -235,7 +239,8 @@ def main():
     parser.add_argument("--before", required=True, type=Path, help="release 3.0's tree, or its tests/cases")
     parser.add_argument("--after", required=True, type=Path, help="release 3.1's tree, or its tests/cases")
     parser.add_argument("--after-cases", type=Path, help="case folder to read instead of the after tree's")
-    parser.add_argument("--changed", default="", help="comma-separated runs that release 3.1 changed or merged")
+    parser.add_argument("--changed", default=CHANGED_RUNS,
+                        help=f"comma-separated runs that release 3.1 changed or merged (default {CHANGED_RUNS})")
     arguments = parser.parse_args()
     changed = {name for name in arguments.changed.split(",") if name}
 

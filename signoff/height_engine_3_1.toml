@@ -73,4 +73,65 @@ from = ["crossing.status_held"]
 to = ["crossing.status_abandoned", "crossing.status_errors", "crossing.status_frames"]
 reason = "held data: status_held changes only at a capture before the acknowledge rises, and the ring copies it only after the synchronized acknowledge"
 
-# FAULTS: to be written
+# release 3.0's surviving mutants and its missed tie, now shown by the bench; the fourth mutant, sorted_strength[79]
+# held at 0, is not planted, since no input sets that bit (specification, Releases)
+[[fault]]
+patch = "tests/cases/fault_3_1_sorter_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_ring_commit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_stage4_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_topk_last_tie.patch"
+fails = "bench"
+
+# planted faults on the list-full flag's registers and taps, where the ports can show them
+[[fault]]
+patch = "tests/cases/fault_3_1_full0_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_full0_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_slot_tap0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_slot_tap1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_full_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_history_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_stage1_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_queue_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_queue_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_beat_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_3_1_beat_bit.patch"
+fails = "bench"

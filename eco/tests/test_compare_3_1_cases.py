@@ -10,6 +10,10 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "scripts" / "compare_3_1_cases.py"
 PLANTED = ROOT / "tests" / "cases" / "r31_compare_planted.patch"
 
+sys.path.insert(0, str(SCRIPT.parent))
+
+from compare_3_1_cases import CHANGED_RUNS
+
 
 def tree(variable):
     # the trees are built elsewhere, so a test without them fails rather than skips
@@ -45,6 +49,8 @@ def test_release_3_1_cases_follow_release_3_0():
     assert "CASES MATCH" in result.stdout
     assert "workload: kept, 5120 beats, bit 54 set on 0" in result.stdout
     assert "corners: kept, 5120 beats, bit 54 set on 1447" in result.stdout
+    assert "ranking: changed, 5120 beats" in result.stdout
+    assert "reset_pixel_odd: changed, 4096 beats" in result.stdout
 
 
 def test_the_flag_on_a_row_without_a_full_list_fails(tmp_path):
@@ -85,7 +91,7 @@ def test_a_changed_script_must_be_listed(tmp_path):
 def test_a_listed_run_is_held_to_the_model(tmp_path):
     copy = copied_cases(tmp_path)
     set_bits(copy / "workload.expect.hex", 700, 1 << 16)
-    result = compare("--after", str(tree("R31_TREE")), "--after-cases", str(copy), "--changed", "workload")
+    result = compare("--after", str(tree("R31_TREE")), "--after-cases", str(copy), "--changed", f"{CHANGED_RUNS},workload")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "DIFFERENCE workload.expect.hex: beat 699 differs from the model's for the script" in result.stdout
     assert result.stdout.count("DIFFERENCE") == 1

@@ -1,17 +1,17 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 6afa797..817f3ea 100644
+index 6afa797..a20437e 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -30,6 +30,19 @@ RELOAD_EARLIEST = 24
  RELOAD_LATEST = 600
  HOLD_CYCLES = 2 * FRAME_CYCLES + 20000
  
-+# exact bench timing. After a ring_wait that waits for a ring command, the pixel side stands a fixed fraction of a
-+# cycle after a ring-clock edge, and frames, beats and idle cycles move it by whole pixel cycles. A ring write
-+# queued r cycles past a multiple of RING_CYCLE from there, and followed only by idle cycles before a pixel reset,
-+# completes in the one ring cycle in which the reload is wanted and no load is busy when the idle count lies in
-+# RELOAD_WRITE_IDLE less r: the reset's two synchronizer stages, the flag's crossing into the ring domain and the
-+# three bytes of the packet set these bounds.
++# exact bench timing. After a ring_wait that waits for a ring command, the pixel side stands just after a
++# ring-clock edge, and frames, beats and idle cycles move it by whole pixel cycles. A ring write queued there, r
++# cycles past a multiple of RING_CYCLE, and followed only by idle cycles up to a pixel reset, completes in the one
++# ring cycle in which the reload is wanted and no load is busy when the idle count lies in RELOAD_WRITE_IDLE less
++# r. The bounds follow from the reset's two synchronizer stages, the reload flag's two stages into the ring domain
++# and the packet's three bytes, and were seen in simulation.
 +RING_CYCLE = 16
 +RELOAD_WRITE_IDLE = (37, 52)
 +
@@ -101,8 +101,8 @@ index 6afa797..817f3ea 100644
 +        if command in ("ready", "ready_hold", "expect_cut", "end"):
 +            return
 +        if command.startswith("ring_") and command != "ring_wait":
-+            if (command == "ring_write" and self.aligned is not None and self.ring_since_alignment == 0):
-+                self.reload_write = {"address": int(words[1], 16), "queued": self.aligned, "idle": 0}
++            if command == "ring_write" and self.aligned is not None and self.ring_since_alignment == 0:
++                self.reload_write = {"queued": self.aligned, "idle": 0}
 +            else:
 +                self.reload_write = None
 +            self.ring_since_alignment += 1

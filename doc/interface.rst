@@ -192,7 +192,9 @@ One beat is sent per profile point, rows 1023 down to 0.
        missing (the first two complete frames after a pixel reset); 0 in
        releases 1.0 to 2.0
    * - ``m_axis_tdata[54]``
-     - 0
+     - list full (release 3.1): at this row the window-row of wavelength 0 or
+       of wavelength 1 kept K candidates, so a weaker group of it may have
+       been dropped; 0 in releases 1.0 to 3.0
    * - ``m_axis_tdata[55]``
      - fusion conflict (release 1.1): both confidences > 0 and
        abs(h0 - h1) > 16 x FUSE_TOL, so the fused height is the more

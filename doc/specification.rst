@@ -459,6 +459,9 @@ configuration.
   a profile whose path was chosen with the temporal cost off (temporal_on = 0
   in the path-cost unit), because the frame before last is missing. These are
   the profiles of the first two complete frames after a pixel reset.
+* the list-full flag, ``m_axis_tdata[54]``, is 1 when the window-row of
+  wavelength 0 or of wavelength 1 at the beat's row kept K candidates, that
+  is when its slot K - 1 is present
 
 The fusion-conflict flag is part of release 1.1. In release 1.0 bit 55 is 0,
 and every other bit of the beat is the same in both releases. The flag travels
@@ -475,6 +478,20 @@ temporal_on at backtrack start, the output keeps one copy for the profile
 waiting in each history half and one for the profile being sent, and each
 beat is loaded with it. It is therefore held with an offered beat until that
 beat is accepted, and sent with the prefetched beat of an abandoned profile.
+
+The list-full flag is part of release 3.1, at K = 4. In releases 1.0 to 3.0
+bit 54 is 0. Every other bit, ``m_axis_tlast``, ``m_axis_tuser``, the cycle of
+every beat, the latency and the status counters are those of release 3.0. A
+full list means that a weaker group of the window-row, if it had one, was
+dropped, which happens more often at K = 4 than at K = 5, and the point
+processor can lower the weight of such points. Candidates fill the slots in
+rank order, so the flag of a window-row is the present bit of its last slot.
+The backtrack holds wavelength 0's bit from its read of row r to wavelength
+1's read and writes the OR of both into bit 38 of the history word, which the
+path-cost unit's temporal read ignores. The output carries bit 38 through its
+stages and the beat queue with the row, so the flag is held with an offered
+beat until that beat is accepted, and sent with the prefetched beat of an
+abandoned profile.
 
 ``m_axis_tuser`` is {row, frame tag} and ``m_axis_tlast`` is 1 on row 0. A beat
 once offered keeps every bit of ``m_axis_tdata``, ``m_axis_tuser`` and
@@ -876,3 +893,116 @@ synthesizes to 33,372 cells, 9,538 of them registers (runs/r24_k4_sizing.rst),
 and the routed layout holds 38,519 standard cells with taps excluded, of which
 347 are clock-tree buffers, 2,170 hold cells and 360 spare cells
 (runs/r26_k4_layout.rst). No logic was added to reach a size.
+
+List-full flag
+~~~~~~~~~~~~~~
+
+Release 3.1 adds the list-full flag of the Output section to release 3.0 and
+is signed off as the level ``height_engine_3_1``. It is made as a metal-only
+functional ECO on release 3.0's routed database and spare cells, as release
+2.1 was on release 2.0's. The RTL, model, case generator, model tests and
+bench run list are the patch eco/release_3_1.patch, which make applies to a
+copy of release 3.0's patched tree (``make r31_tree``).
+
+The patched RTL adds the registers below. Each is clocked by the ungated
+clock and keeps its value by its own load condition, as the spare flip-flop
+that holds it does.
+
+.. list-table:: Registers of the list-full flag
+   :header-rows: 1
+
+   * - register
+     - loads
+     - value
+   * - ``backtrack.list_full0``
+     - at the slot read of (r, 0)
+     - slot 3's present bit
+   * - ``backtrack.history_write_full``
+     - at the slot read of (r, 1)
+     - ``list_full0`` OR slot 3's present bit, written as history bit 38
+   * - ``stream.stage1_list_full``
+     - with the history read data
+     - history bit 38
+   * - ``stream.stage2_list_full``, ``stream.stage3_list_full``
+     - every cycle
+     - the stage before
+   * - ``stream.queue_list_full[3:0]``
+     - with the queue entry of the row
+     - ``stage3_list_full``
+   * - ``m_axis_tdata[54]``
+     - with the beat
+     - the queue entry at the read pointer
+
+The second and third stages have no load condition and no register of the
+flag has a reset, because the ports can't show either. The stage valids move
+one stage in every cycle, so at each stage valid a stage holds the flag of
+that stage's row whether it loads in between or not, and a queue entry is
+written from the third stage only in the cycle of its row. After a reset
+``m_axis_tvalid`` stays 0 until a beat load, which loads bit 54 too, and a
+receiver reads ``m_axis_tdata`` only while ``m_axis_tvalid`` is 1. For the same
+reasons two load terms that the RTL keeps can't be seen at the ports: the
+first stage's load with the read data, since the second stage takes the first
+stage's value in the cycle after each load, and the profile-end term of a
+queue entry's load, since every entry is written again before a new profile
+reads it. No fault is planted on these.
+
+The copy's cases are written again by its own generator.
+``scripts/compare_3_1_cases.py`` (``make r31_test``) holds every run that
+release 3.1 keeps to release 3.0's cases: the same frame and script files,
+expected beats that differ only in bit 54, and bit 54 set exactly on the
+beats whose row has four or more groups in an enabled window, counted as
+release 3.0's comparison counts them. Of the kept runs only ``corners`` has
+such rows (1,447 beats). The runs ``reset_pixel_odd`` and ``ranking`` are
+changed for the tests that release 3.0 left open, and are held to the model
+for their scripts and to the same bit-54 rule (2,941 flagged beats in
+``ranking``). The comparison fails on its planted input,
+tests/cases/r31_compare_planted.patch, which sets bit 54 on one beat of
+``workload``.
+
+The open tests of release 3.0 are written as follows.
+
+* ``reset_pixel_odd`` writes REF1 in the first ring cycle in which the reload
+  after a pixel reset is wanted and no load is busy. The write must be
+  accepted, and the reload takes it. The bench's ring commands are timed
+  from the end of a ``ring_wait`` that waits for a ring command, which falls
+  at a fixed phase of the ring clock, and frames and idle cycles then count
+  exactly. The generator takes a write queued there as landing in that ring
+  cycle only when 37 to 52 idle cycles, less the cycles past a multiple of 16,
+  follow it up to the reset, the window seen in simulation. The run uses 44.
+* ``reset_pixel_odd`` also resets the pixel domain for one cycle, 102 cycles
+  after the last beat of a frame, when the frame's last candidate stands in
+  the third stage of the path-cost unit. The interface reference states no
+  minimum reset length, so such a reset must be served. If the reset missed
+  ``path_cost.stage4_valid``, that candidate would complete the frame after the
+  reset and start a profile. Only that one cycle shows it.
+* ``ranking`` adds a frame with the temporal and strength weights at 0, so
+  that distances alone choose the path. In window 0 the path runs through a
+  line that ties a later group for the fourth place of the list and closes
+  first. In window 1 it runs through a line that closes in the beat of a
+  stronger line, so it is the beat's second group and ``sorted_count[8]`` is
+  bit 0 of its crossing count. The profile is held by ready for 2,000 cycles
+  at a beat whose successor has the other list-full flag.
+
+Fifteen planted faults fail the bench: three of release 3.0's four surviving
+mutants (``sorted_count[8]`` inverted, the commit test of ``ring.refused``
+inverted, the reset of ``path_cost.stage4_valid`` lost), release 3.0's missed
+tie at the fourth place, and eleven on the flag: the full(0) hold loading in
+every cycle or at the wrong read, slot 2 tapped for slot 3 at either read,
+AND for OR, history bit 38 left as the slot word's, the first stage a cycle
+late, every queue entry loading at each write, the entry after the head read,
+bit 54 following the queue head while a beat is held, and bits 53 and 54
+swapped.
+
+The fourth mutant, ``sorted_strength[79]`` held at 0, is not planted, since no
+input sets that bit, which is bit 19 of the strength of the weakest of four
+groups closing in one beat. Each group after the first has its peak after the
+previous group's closing sample and before its own, so the last three peaks of
+four groups closing within eight samples lie within six samples and at least
+two apart, and two of them are two or three samples apart. A sample reaches
+2^19 = 524,288 only if its taps fall short of their most, 547 times the
+largest smoothed pixel of 1,020, by at most 33 such pixels in all. Two peaks
+two samples apart need the pixel between them both full (tap 126 of the
+first) and empty (tap -126 of the second), and peaks three apart need the
+pixel after the first both full (126) and empty (-193 of the second), so one
+of the two falls short by at least 63. With fewer than four groups in the
+beat the fourth entry is absent and its strength unused.

@@ -22,14 +22,14 @@ Every release is signed off. The table gives each release's commit, the run that
 the clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` that signed it off. The details of each
 release are in [Releases](doc/releases.rst).
 
-| tag | commit | release | figures | clean run |
+| release | commit | content | figures | clean run |
 | --- | --- | --- | --- | --- |
-| v1.0 | f3b33b9 | the base block | R11 | R12 |
-| v1.1 | ae2c2db | the fusion-conflict flag on `m_axis_tdata[55]`, an ECO on release 1.0's routed database | R13 | R14 |
-| v1.2 | a006b81 | standard-cell power recovered on release 1.1's routed database | R16 | R17 |
-| v2.0 | 47a5b42 | the 1 GHz grade, a new layout of release 1.1's function with the same outline and pins | R19 | R20 |
-| v2.1 | b6d988d | the no-temporal-reference flag on `m_axis_tdata[53]`, added to release 2.0 in metal only, on its spare cells | R22 | R23 |
-| v3.0 | f27148d | the four-candidate derivative (K = 4, seven macros, release 2.1's function at 800 MHz) in an outline of its own | R27 | R28 |
+| 1.0 | f3b33b9 | the base block | R11 | R12 |
+| 1.1 | ae2c2db | the fusion-conflict flag on `m_axis_tdata[55]`, an ECO on release 1.0's routed database | R13 | R14 |
+| 1.2 | a006b81 | standard-cell power recovered on release 1.1's routed database | R16 | R17 |
+| 2.0 | 47a5b42 | the 1 GHz grade, a new layout of release 1.1's function with the same outline and pins | R19 | R20 |
+| 2.1 | b6d988d | the no-temporal-reference flag on `m_axis_tdata[53]`, added to release 2.0 in metal only, on its spare cells | R22 | R23 |
+| 3.0 | f27148d | the four-candidate derivative (K = 4, seven macros, release 2.1's function at 800 MHz) in an outline of its own | R27 | R28 |
 
 The last clean run, R28, rebuilt every release from a clean checkout of f27148d and an empty build folder in
 96 minutes. It gave `SIGNOFF PASS` for all six levels, and every own step passed.

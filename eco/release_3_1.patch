@@ -326,20 +326,21 @@ index dc25c62..f51c97f 100644
      .output_read_request     (output_read_request),
      .output_read_half        (output_read_half),
 diff --git a/rtl/output_stream.sv b/rtl/output_stream.sv
-index c76c498..d6d4ff1 100644
+index c76c498..d7744c4 100644
 --- a/rtl/output_stream.sv
 +++ b/rtl/output_stream.sv
-@@ -72,6 +72,9 @@ module output_stream
+@@ -72,6 +72,10 @@ module output_stream
    // beat queue
    beat_t [FIFO_DEPTH-1:0] queue;
    logic [FIFO_DEPTH-1:0]  queue_conflict;
 +  logic [FIFO_DEPTH-1:0]  queue_list_full;
-+  logic                   queue_head_list_full;
-+  logic [FIFO_DEPTH-1:0]  queue_list_full_load;
++  (* keep *) logic [FIFO_DEPTH-1:0] queue_list_full_load;
++  (* keep *) logic [1:0]            queue_pair_list_full;
++  (* keep *) logic                  queue_head_list_full;
    logic [1:0]             queue_read_pointer;
    logic [1:0]             queue_write_pointer;
    logic [2:0]             queue_count;
-@@ -316,6 +319,41 @@ module output_stream
+@@ -316,6 +320,43 @@ module output_stream
      end
    end
  
@@ -364,8 +365,8 @@ index c76c498..d6d4ff1 100644
 +    stage3_list_full <= stage2_list_full;
 +  end
 +
-+  // each entry loads with its row's beat; the load selects and the head selection are named, so that a
-+  // metal-only change can cut the flag's cones at them
++  // Each entry loads with its row's beat. The load selects and both levels of the head selection are kept
++  // as named wires, so that a metal-only change can cut the flag's cones at them into trees of a few gates.
 +  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_queue_list_full
 +    assign queue_list_full_load[e] = stage3_valid && !profile_end && (queue_write_pointer == 2'(e));
 +
@@ -376,12 +377,14 @@ index c76c498..d6d4ff1 100644
 +    end
 +  end
 +
-+  assign queue_head_list_full = queue_list_full[queue_read_pointer];
++  assign queue_pair_list_full[0] = queue_read_pointer[0] ? queue_list_full[1] : queue_list_full[0];
++  assign queue_pair_list_full[1] = queue_read_pointer[0] ? queue_list_full[3] : queue_list_full[2];
++  assign queue_head_list_full = queue_read_pointer[1] ? queue_pair_list_full[1] : queue_pair_list_full[0];
 +
    // beat queue
    always_ff @(posedge gated_clk) begin
      if (stage3_valid && !profile_end) begin
-@@ -349,7 +387,7 @@ module output_stream
+@@ -349,7 +390,7 @@ module output_stream
        m_axis_tuser <= '0;
      end else if (load_beat) begin
        m_axis_tvalid <= 1'b1;

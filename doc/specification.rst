@@ -923,15 +923,26 @@ that holds it does.
    * - ``stream.stage1_list_full``
      - with the history read data
      - history bit 38
-   * - ``stream.stage2_list_full``, ``stream.stage3_list_full``
+   * - ``stream.stage2_list_full``
      - every cycle
-     - the stage before
+     - ``stage1_list_full``
+   * - ``stream.stage3_list_not_full``
+     - every cycle
+     - the complement of ``stage2_list_full``
    * - ``stream.queue_list_full[3:0]``
      - with the queue entry of the row
-     - ``stage3_list_full``
+     - the complement of ``stage3_list_not_full``
    * - ``m_axis_tdata[54]``
      - with the beat
      - the queue entry at the read pointer
+
+The third stage holds the complement because a spare flip-flop has only an
+inverted output, so the queue entries take the flag from it without a gate.
+The queue's load selects (``queue_list_full_load``), each entry's read term
+(``queue_list_full_read``, the entry AND a read pointer equal to its index)
+and the head selection (``queue_head_list_full``) are kept as named wires
+through synthesis, so that the ECO can cut the flag's cones at them into
+trees of at most four spare gates.
 
 The second and third stages have no load condition and no register of the
 flag has a reset, because the ports can't show either. The stage valids move

@@ -326,7 +326,7 @@ index dc25c62..f51c97f 100644
      .output_read_request     (output_read_request),
      .output_read_half        (output_read_half),
 diff --git a/rtl/output_stream.sv b/rtl/output_stream.sv
-index c76c498..d7744c4 100644
+index c76c498..3f3ebdf 100644
 --- a/rtl/output_stream.sv
 +++ b/rtl/output_stream.sv
 @@ -72,6 +72,10 @@ module output_stream
@@ -334,13 +334,13 @@ index c76c498..d7744c4 100644
    beat_t [FIFO_DEPTH-1:0] queue;
    logic [FIFO_DEPTH-1:0]  queue_conflict;
 +  logic [FIFO_DEPTH-1:0]  queue_list_full;
-+  (* keep *) logic [FIFO_DEPTH-1:0] queue_list_full_load;
-+  (* keep *) logic [1:0]            queue_pair_list_full;
 +  (* keep *) logic                  queue_head_list_full;
++  (* keep *) logic [FIFO_DEPTH-1:0] queue_list_full_load;
++  (* keep *) logic [FIFO_DEPTH-1:0] queue_list_full_read;
    logic [1:0]             queue_read_pointer;
    logic [1:0]             queue_write_pointer;
    logic [2:0]             queue_count;
-@@ -316,6 +320,43 @@ module output_stream
+@@ -316,6 +320,46 @@ module output_stream
      end
    end
  
@@ -349,10 +349,11 @@ index c76c498..d7744c4 100644
 +  // conditions, as spare flip-flops hold them. The stage valids move one stage every cycle, so the second
 +  // and third stages load every cycle: at each stage valid they hold the flag of that stage's row, which is
 +  // all that the beats show. None has a reset, since a flag reaches a beat only through a queue entry written
-+  // after the reset.
++  // after the reset. The third stage holds the complement, so that the inverted output of its spare flip-flop
++  // gives the flag to the queue entries.
 +  logic stage1_list_full;
 +  logic stage2_list_full;
-+  logic stage3_list_full;
++  logic stage3_list_not_full;
 +
 +  always_ff @(posedge clk) begin
 +    if (data_valid) begin
@@ -362,29 +363,31 @@ index c76c498..d7744c4 100644
 +
 +  always_ff @(posedge clk) begin
 +    stage2_list_full <= stage1_list_full;
-+    stage3_list_full <= stage2_list_full;
++    stage3_list_not_full <= !stage2_list_full;
 +  end
 +
-+  // Each entry loads with its row's beat. The load selects and both levels of the head selection are kept
-+  // as named wires, so that a metal-only change can cut the flag's cones at them into trees of a few gates.
++  // Each entry loads with its row's beat. The load selects, each entry's read term and the head selection
++  // are named and kept through synthesis, so that a metal-only change can cut the flag's cones at them.
 +  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_queue_list_full
 +    assign queue_list_full_load[e] = stage3_valid && !profile_end && (queue_write_pointer == 2'(e));
 +
 +    always_ff @(posedge clk) begin
 +      if (queue_list_full_load[e]) begin
-+        queue_list_full[e] <= stage3_list_full;
++        queue_list_full[e] <= !stage3_list_not_full;
 +      end
 +    end
 +  end
 +
-+  assign queue_pair_list_full[0] = queue_read_pointer[0] ? queue_list_full[1] : queue_list_full[0];
-+  assign queue_pair_list_full[1] = queue_read_pointer[0] ? queue_list_full[3] : queue_list_full[2];
-+  assign queue_head_list_full = queue_read_pointer[1] ? queue_pair_list_full[1] : queue_pair_list_full[0];
++  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_queue_list_full_read
++    assign queue_list_full_read[e] = queue_list_full[e] && (queue_read_pointer == 2'(e));
++  end
++
++  assign queue_head_list_full = |queue_list_full_read;
 +
    // beat queue
    always_ff @(posedge gated_clk) begin
      if (stage3_valid && !profile_end) begin
-@@ -349,7 +390,7 @@ module output_stream
+@@ -349,7 +393,7 @@ module output_stream
        m_axis_tuser <= '0;
      end else if (load_beat) begin
        m_axis_tvalid <= 1'b1;

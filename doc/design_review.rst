@@ -415,3 +415,64 @@ cases on a normal frame were worked and held.
      - The derivative's steps run beside the main flow's, two make jobs of four threads each, and its mutants run
        in ``make signoff``. A clean-clone run is timed before the release.
      - the CI record (``runs/ci_checks.rst``)
+
+Release 3.1
+-----------
+
+Release 3.1 adds the list-full flag on ``m_axis_tdata[54]`` to release 3.0, as a metal-only change on its spare
+cells, and writes the tests that release 3.0 left open. The review read, against the requirements, the
+specification's slot memory, backtrack, history and output sections, the backtrack, candidate store and output
+RTL, release 2.1's spare-cell scripts and records, release 3.0's layout and sign-off records, and the
+derivative's bench. The flag's path from the slot reads through the history word to the beat was worked and
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The cone search tries every tree of spare gates up to four gates. The full(0) register with an AND of
+       the four present bits needs about 5, the history bit about 6, and the output bit a 4:1 selection with
+       its load hold at least 8 over about a dozen inputs, and deeper searches don't finish. The fallback would
+       then send the release to a base-layer change.
+     - serious
+     - Candidates fill in rank order, so a list is full when slot 3 is present. The output cone is cut at
+       named wires that synthesis keeps (the queue's load selects, each entry's read term and the head), and
+       the spares are counted again after the cut.
+     - the plan run's cone and spare report (R29)
+   * - L2
+     - The derivative's bench already has 12 runs, the maximum. New stimulus merged into runs changes their
+       frames, temporal chains and parities, so those runs can't equal release 3.0's cases but for bit 54.
+     - serious
+     - Unchanged runs are held to release 3.0's cases but for bit 54. The changed runs (``reset_pixel_odd`` and
+       ``ranking``) are listed by name and held to the model and the bit-54 rule. Every run stays within the
+       bench's time.
+     - ``scripts/compare_3_1_cases.py`` in ``make r31_test``, with ``tests/cases/r31_compare_planted.patch``;
+       the bench
+   * - L3
+     - Some planted faults can never fail the bench. Bit 54's reset is never seen, since ``m_axis_tvalid`` is 0
+       after reset until a beat load, and a stage register that loads every cycle gives the same beats. The
+       sign-off fault check would then fail the level.
+     - moderate
+     - Faults are planted only where the ports can show them. The second and third stages load every cycle,
+       no register of the flag has a reset, and the specification says why.
+     - sign-off ``faults`` (15 of 15 fail the bench)
+   * - L4
+     - The metal-only finish repaired hold only under 9 ps, without the derivative's 26 ps target at memory
+       inputs, so the new register in front of the history's ``wdata[38]`` could miss the 20 ps margin.
+     - moderate
+     - Both repair rounds give memory-input ends the 26 ps target, and the hold cells in front of that pin are
+       kept.
+     - ``make r31_memory_hold`` (R30)
+   * - L5
+     - New registers written in the units' gated always blocks are clocked behind the unit clock gates in
+       synthesis, while the layout holds them in spare flip-flops on the ungated clock, so equivalence fails.
+     - moderate
+     - The RTL patch writes the new registers on the ungated clock with explicit load conditions, in the
+       polarity that the spare flip-flop's inverted output gives.
+     - sign-off ``equiv``; ``make r31_equiv`` (R30)

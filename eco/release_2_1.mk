@@ -97,21 +97,25 @@ $(R21_DIR)/cone/edits.tcl: $(R21_DIR)/cone/inputs.sha256
 
 r21_cone: $(R21_DIR)/cone/edits.tcl
 
-# one round of the layout: edits, output folder, repair edits written
-define r21_round
+# One round of a metal-only change on spare cells: edits, output folder, finish folder, environment, start
+# database and DEF, setup guard of the estimate, prefix of new names. Release 3.1 runs the same round.
+define spare_round
 	@mkdir -p $(2)
-	$(r21_env) ECO_START_DB=$(R21_START_DB) ECO_EDITS="$(1)" ECO_OUTPUT=$(2)/layout ECO_SETUP_GUARD=$(R21_SETUP_GUARD) \
+	$(4) ECO_START_DB=$(5) ECO_EDITS="$(1)" ECO_OUTPUT=$(2)/layout ECO_SETUP_GUARD=$(7) \
 	  $(call pnr_run,eco/spare_layout.tcl,$(2)/layout.log) > /dev/null || { grep "^eco:\|rror" $(2)/layout.log | tail -20; exit 1; }
 	@grep "^eco:" $(2)/layout.log
 	python3 eco/splice_def.py --edited $(2)/layout/edited.def --scratch $(2)/layout/scratch.def \
-	  --nets $(2)/layout/changed_nets.txt --release $(R21_START_DEF) --output $(2)/layout/spliced.def
-	$(r21_env) ECO_SPLICED_DEF=$(2)/layout/spliced.def ECO_ROUTED_DB=$(2)/layout/routed.odb \
+	  --nets $(2)/layout/changed_nets.txt --release $(6) --output $(2)/layout/spliced.def
+	$(4) ECO_SPLICED_DEF=$(2)/layout/spliced.def ECO_ROUTED_DB=$(2)/layout/routed.odb \
 	  $(call pnr_run,eco/spare_import.tcl,$(2)/import.log) > /dev/null || { grep "^eco:\|rror" $(2)/import.log | tail; exit 1; }
-	$(r21_env) ECO_ROUTED_DB=$(2)/layout/routed.odb ECO_OUTPUT=$(3) ECO_USED=$(2)/layout/used_cells.txt \
-	  ECO_REPAIR_EDITS=$(2)/repair.tcl ECO_PREFIX=eco_2_1 \
+	$(4) ECO_ROUTED_DB=$(2)/layout/routed.odb ECO_OUTPUT=$(3) ECO_USED=$(2)/layout/used_cells.txt \
+	  ECO_REPAIR_EDITS=$(2)/repair.tcl ECO_PREFIX=$(8) \
 	  $(call pnr_run,eco/spare_finish.tcl,$(2)/finish.log) > /dev/null || { grep "^eco:\|rror" $(2)/finish.log | tail; exit 1; }
 	@grep "^eco:" $(2)/finish.log
 endef
+
+# one round of release 2.1's layout: edits, output folder, finish folder
+r21_round = $(call spare_round,$(1),$(2),$(3),$(r21_env),$(R21_START_DB),$(R21_START_DEF),$(R21_SETUP_GUARD),eco_2_1)
 
 R21_ROUND_SCRIPTS = eco/spare_layout.tcl eco/splice_def.py eco/spare_import.tcl eco/spare_finish.tcl flow/settings.tcl \
   $(R21_SETTINGS)

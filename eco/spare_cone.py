@@ -7,9 +7,15 @@ that the release lacks, has changed. Its cone is traced back through the patched
 first net whose function, or its complement, a net of the release already has: those nets are the taps.
 The gates left between the taps and the register are the cone that the spare cells must make; the report
 gives their number for each register. Equivalence of the finished layout proves the taps.
+
+Named wires of the patched netlist can be given as cut points: a cone stops at such a wire as at a new
+register, and the wire gets a cone and a tree of its own, so that a function too large for one tree is
+built from several. Memory input pins can be compared as well; one that changes gets a tree into the pin,
+and the release's cells that drove it are left without a load.
 """
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import pickle
@@ -283,9 +289,10 @@ def kind_of(master):
     return None
 
 
-def read_places(path):
+def read_places(path, orients=None):
     """Origin of every placed component of a DEF, in microns."""
     places = {}
+    orients = {} if orients is None else orients
     units = None
     inside = False
     for line in Path(path).read_text().splitlines():
@@ -296,9 +303,10 @@ def read_places(path):
         elif line.startswith("END COMPONENTS"):
             break
         elif inside:
-            match = re.match(r"\s*- (\S+) (\S+) .*?(?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+            match = re.match(r"\s*- (\S+) (\S+) .*?(?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", line)
             if match:
                 places[plain(match.group(1))] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+                orients[plain(match.group(1))] = match.group(5)
     if not places or units is None:
         raise NetlistError(f"{path}: no placed component")
     return places
@@ -339,11 +347,47 @@ class Spares:
         return self.groups[group]["cells"][kind].pop(0)
 
 
+def read_pin_offsets(lef_files, masters):
+    """Centre of each pin of the given masters, from its origin in the north orientation, and each size."""
+    offsets, sizes = {}, {}
+    for path in lef_files:
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1] if words[1] in masters else None
+                pin = None
+            elif master and words[:1] == ["SIZE"]:
+                sizes[master] = (float(words[1]), float(words[3]))
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and words[:1] == ["RECT"] and (master, pin) not in offsets:
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                offsets[(master, pin)] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    return offsets, sizes
+
+
+def pin_place(instance, master, pin, places, offsets, sizes, orients):
+    if (master, pin) not in offsets:
+        raise NetlistError(f"no place for {instance}/{pin} in the LEF files")
+    orient = orients.get(instance, "N")
+    if orient not in ("N", "FN", "S", "FS"):
+        raise NetlistError(f"{instance} is placed {orient}, which the plan can't read")
+    x, y = offsets[(master, pin)]
+    width, height = sizes[master]
+    if orient in ("FN", "S"):
+        x = width - x
+    if orient in ("FS", "S"):
+        y = height - y
+    _, origin_x, origin_y = places[instance]
+    return origin_x + x, origin_y + y
+
+
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-def assign(plans, release, places, spares, port_nets, first_place):
+def assign(plans, release, places, spares, port_nets, first_place, kinds=None, ends=None, near_loads=False):
     # nets into the cells that drive output ports: a tap there would slow a port's clock-to-output arc
     port_feeds = set()
     for port, direction in release.ports.items():
@@ -357,12 +401,19 @@ def assign(plans, release, places, spares, port_nets, first_place):
     assignments = []
     placed_group = {}
     consumers = {}
+    kinds = kinds or {}
+    ends = ends or {}
     for register, trees, names, taps, own in plans:
+        kind = kinds.get(register, "changed" if register in release.registers else "new")
         anchor_points = []
         if register in release.registers:
             anchor_points.append(places[register][1:])
+        if register in ends:
+            anchor_points.append(ends[register])
         for consumer in consumers.get(register, []):
             anchor_points.append(spares.groups[consumer]["place"])
+        # with near_loads, a new register's flip-flop stands by the cells that read it, wherever its taps lie
+        load_points = list(anchor_points)
         for net, matches in taps.items():
             drivers = [places[release.driver[name][0]][1:] for name, _ in matches
                        if name in release.driver and release.driver[name][0] in places]
@@ -370,16 +421,25 @@ def assign(plans, release, places, spares, port_nets, first_place):
                 anchor_points.append(min(drivers, key=lambda point: distance(point, first_place)))
         anchor = (sum(p[0] for p in anchor_points) / len(anchor_points),
                   sum(p[1] for p in anchor_points) / len(anchor_points))
-        new = register not in release.registers
+        flop_anchor = anchor
+        if near_loads and load_points:
+            flop_anchor = (sum(p[0] for p in load_points) / len(load_points),
+                           sum(p[1] for p in load_points) / len(load_points))
+        new = kind == "new"
         by_distance = sorted(spares.groups, key=lambda g: distance(spares.groups[g]["place"], anchor))
         flop_group = None
         if new:
-            flop_group = next((g for g in by_distance if spares.free(g, "FLOP")), None)
+            flop_order = sorted(spares.groups, key=lambda g: distance(spares.groups[g]["place"], flop_anchor))
+            flop_group = next((g for g in flop_order if spares.free(g, "FLOP")), None)
             if flop_group is None:
                 raise NetlistError(f"{register}: no spare flip-flop is left")
             root_point = spares.groups[flop_group]["place"]
-        else:
+        elif register in ends:
+            root_point = ends[register]
+        elif register in places:
             root_point = places[register][1:]
+        else:
+            root_point = anchor
 
         def literal_point(literal, point):
             net = literal.lstrip("~")
@@ -403,6 +463,8 @@ def assign(plans, release, places, spares, port_nets, first_place):
         def allocation(tree):
             if not usable(tree):
                 return None
+            if tree[0] == "literal":
+                return distance(literal_point(names[tree[1]], root_point), root_point), []
             taken = {}
             groups = []
             cost = [10.0 * len(tree_gates(tree))]
@@ -435,13 +497,18 @@ def assign(plans, release, places, spares, port_nets, first_place):
         if choice is None:
             raise NetlistError(f"{register}: the spare groups hold the cells of none of its trees")
         wire, tree, gate_groups = choice
-        group = flop_group if new else gate_groups[0]
+        if new:
+            group = flop_group
+        elif gate_groups:
+            group = gate_groups[0]
+        else:
+            group = by_distance[0]
         place = spares.groups[group]["place"]
         flop = spares.take(group, "FLOP") if new else None
         cells = [spares.take(g, kind) for g, kind in zip(gate_groups, tree_gates(tree))]
         placed_group[register] = group
         for net, source in own:
-            consumers.setdefault(source, []).append(gate_groups[0])
+            consumers.setdefault(source, []).append(gate_groups[0] if gate_groups else group)
 
         # literal names to release nets: the candidate whose driver is nearest the group, never a port's net
         def release_net(literal, taps=taps, own=dict(own), place=place, register=register):
@@ -460,8 +527,9 @@ def assign(plans, release, places, spares, port_nets, first_place):
             if net in own:
                 return ("register", own[net])
             raise NetlistError(f"{register}: literal {literal} is neither a tap nor a new register")
-        assignments.append({"register": register, "group": group, "tree": tree, "names": names, "flop": flop,
-                            "resolve": release_net, "anchor": anchor, "place": place, "cells": cells,
+        assignments.append({"register": register, "kind": kind, "group": group, "tree": tree, "names": names, "flop": flop,
+                            "resolve": release_net, "anchor": flop_anchor if new else anchor,
+                            "anchor_of": "its loads" if new and flop_anchor != anchor else "its taps and loads", "place": place, "cells": cells,
                             "gate_groups": gate_groups, "wire": wire})
     return assignments
 
@@ -485,18 +553,68 @@ def ordered(plans):
     return order
 
 
+def net_name(prefix, name):
+    return prefix + "_" + re.sub(r"\W+", "_", name).strip("_")
+
+
 def edits(assignments, release, spares, places, prefix):
     """Tcl calls that make each tree on its spare cells, and the lines of the plan."""
     calls, lines = [], []
     flop_of = {entry["register"]: entry["flop"] for entry in assignments}
+    wire_of = {entry["register"]: net_name(prefix, entry["register"]) for entry in assignments
+               if entry["kind"] == "cut"}
     touched = set()
     counter = [0]
+    opened = set()
+
+    def source_net(source):
+        if source in wire_of:
+            return wire_of[source], f"{wire_of[source]} (the wire {source})"
+        flop = flop_of[source]
+        net = release.instances[flop][1].get("QN")
+        if net is None:
+            net = f"{prefix}_{flop}_qn"
+            calls.append(f"eco_connect {flop} QN {net}")
+        return net, f"{net} (QN of {flop})"
+
+    def literal_net(entry, literal):
+        resolved = entry["resolve"](literal)
+        if isinstance(resolved, tuple):
+            return source_net(resolved[1])
+        return resolved, resolved
+
+    def sweep(net, kept_load):
+        """The cells that fed a net that lost its last load: inputs to the nearest tie, output open, and so on
+        back while a net is left without a load."""
+        loads = [(name, pin) for name, (m, p) in release.instances.items() for pin, n in p.items()
+                 if n == net and release.direction(m, pin) == "INPUT" and (name, pin) != kept_load
+                 and name not in opened]
+        if loads or net not in release.driver:
+            return
+        gate, out_pin = release.driver[net]
+        gate_master, gate_pins = release.instances[gate]
+        if is_register(gate_master) or is_macro(gate_master) or gate.startswith("spare_"):
+            return
+        tie_group = min(spares.groups, key=lambda g: distance(spares.groups[g]["place"], places[gate][1:]))
+        tie = spares.groups[tie_group]["low"]
+        inputs = []
+        for pin, input_net in sorted(gate_pins.items()):
+            if release.direction(gate_master, pin) == "INPUT":
+                calls.append(f"eco_connect {gate} {pin} {tie}")
+                touched.update([input_net, tie])
+                inputs.append(input_net)
+        calls.append(f"eco_open {gate} {out_pin}")
+        opened.add(gate)
+        lines.append(f"    {gate} {gate_master} is left without a load: inputs to {tie} of group {tie_group}, "
+                     f"output open")
+        for input_net in inputs:
+            sweep(input_net, None)
 
     for entry in assignments:
         group = entry["group"]
         register = entry["register"]
         lines.append(f"{register}: group {group} at ({entry['place'][0]:.1f}, {entry['place'][1]:.1f}) um, "
-                     f"{distance(entry['place'], entry['anchor']):.1f} um from its taps and loads; "
+                     f"{distance(entry['place'], entry['anchor']):.1f} um from {entry['anchor_of']}; "
                      f"{len(entry['cells'])} gates, about {entry['wire']:.0f} um of wire")
 
         cells = list(zip(entry["cells"], entry["gate_groups"]))
@@ -507,18 +625,7 @@ def edits(assignments, release, spares, places, prefix):
             inputs = []
             for pin, child in zip(GATE_PINS[kind], tree[1:]):
                 if child[0] == "literal":
-                    literal = entry["names"][child[1]]
-                    resolved = entry["resolve"](literal)
-                    if isinstance(resolved, tuple):
-                        flop = flop_of[resolved[1]]
-                        net = release.instances[flop][1].get("QN")
-                        if net is None:
-                            net = f"{prefix}_{flop}_qn"
-                            calls.append(f"eco_connect {flop} QN {net}")
-                        net_text = f"{net} (QN of {flop})"
-                    else:
-                        net = resolved
-                        net_text = net
+                    net, net_text = literal_net(entry, entry["names"][child[1]])
                 else:
                     counter[0] += 1
                     net = f"{prefix}_n{counter[0]}"
@@ -532,41 +639,45 @@ def edits(assignments, release, spares, places, prefix):
             lines.append(f"    {cell} {kind} (group {cell_group}): " + " ".join(inputs) + f" -> {output}")
             touched.add(spares.groups[cell_group]["low"])
 
+        def make(output):
+            """The tree's output on the given net, or the net of its one literal for a tree without gates."""
+            if entry["tree"][0] == "literal":
+                net, net_text = literal_net(entry, entry["names"][entry["tree"][1]])
+                lines.append(f"    no gate: {net_text}")
+                return net
+            build(entry["tree"], output)
+            return output
+
         flop = entry["flop"]
         if flop is not None:
-            d_net = f"{prefix}_{flop}_d"
-            build(entry["tree"], d_net)
+            d_net = make(f"{prefix}_{flop}_d")
             calls.append(f"eco_connect {flop} D {d_net}")
-            touched.add(spares.groups[group]["low"])
+            touched.update([d_net, spares.groups[group]["low"]])
             lines.append(f"    {flop} flip-flop for {register}: D={d_net}, QN={release.instances[flop][1].get('QN')}")
+        elif entry["kind"] == "cut":
+            if entry["tree"][0] == "literal":
+                raise NetlistError(f"{register}: the wire equals another and needs no tree; cut elsewhere")
+            make(wire_of[register])
+            lines.append(f"    the wire {register} is {wire_of[register]}")
+        elif entry["kind"] == "pin":
+            instance, pin = register.rsplit("/", 1)
+            old = release.instances[instance][1][pin]
+            counter[0] += 1
+            out = make(net_name(prefix, register))
+            calls.append(f"eco_connect {instance} {pin} {out}")
+            touched.update([old, out])
+            lines.append(f"    {register} keeps its cell: {pin}={out}, was {old}")
+            sweep(old, (instance, pin))
         else:
             master, pins = release.registers[register]
             old = pins["D"]
             d_net = f"{prefix}_d_{counter[0] + 1}"
             counter[0] += 1
-            build(entry["tree"], d_net)
+            d_net = make(d_net)
             calls.append(f"eco_connect {register} D {d_net}")
             touched.update([old, d_net])
             lines.append(f"    {register} keeps its cell: D={d_net}, was {old}")
-            # the gate that fed the old D is left without a load: inputs to the nearest tie, output open
-            for net in [old]:
-                loads = [(name, pin) for name, (m, p) in release.instances.items() for pin, n in p.items()
-                         if n == net and release.direction(m, pin) == "INPUT" and not (name == register and pin == "D")]
-                if loads or net not in release.driver:
-                    continue
-                gate, out_pin = release.driver[net]
-                gate_master, gate_pins = release.instances[gate]
-                if is_register(gate_master) or gate.startswith("spare_"):
-                    continue
-                tie_group = min(spares.groups, key=lambda g: distance(spares.groups[g]["place"], places[gate][1:]))
-                tie = spares.groups[tie_group]["low"]
-                for pin, input_net in sorted(gate_pins.items()):
-                    if release.direction(gate_master, pin) == "INPUT":
-                        calls.append(f"eco_connect {gate} {pin} {tie}")
-                        touched.update([input_net, tie])
-                calls.append(f"eco_open {gate} {out_pin}")
-                lines.append(f"    {gate} {gate_master} is left without a load: inputs to {tie} of group {tie_group}, "
-                             f"output open")
+            sweep(old, (register, "D"))
     return calls, lines, touched
 
 
@@ -589,6 +700,14 @@ def main():
     parser.add_argument("--cache", help="file that keeps the searches' results between runs")
     parser.add_argument("--extra", type=int, default=1, help="larger trees searched beyond the smallest")
     parser.add_argument("--depth", type=int, default=3, help="largest number of spare gates for one register")
+    parser.add_argument("--cut", nargs="+", default=[], metavar="PATTERN",
+                        help="named wires of the patched netlist at which cones are cut, as patterns")
+    parser.add_argument("--dropped", nargs="+", default=[], metavar="REGISTER",
+                        help="registers of the release that the patched netlist no longer has, left in place")
+    parser.add_argument("--near-loads", action="store_true",
+                        help="take each new register's flip-flop from the group nearest the cells that read it")
+    parser.add_argument("--memory-inputs", action="store_true",
+                        help="compare the memories' input pins too, and plan a tree into each that changes")
     arguments = parser.parse_args()
 
     try:
@@ -616,26 +735,63 @@ def main():
             else:
                 same += 1
         lost = sorted(set(release.registers) - set(patched.registers))
-        lost = [name for name in lost if not name.startswith("spare_")]
+        lost = [name for name in lost if not name.startswith("spare_") and name not in arguments.dropped]
         if lost:
             raise NetlistError(f"registers of the release missing from the patched netlist: {lost[:5]}")
+        for name in arguments.dropped:
+            if name not in release.registers or name in patched.registers:
+                raise NetlistError(f"{name} is not a register that the patched netlist drops")
+
+        # memory input pins whose function changed, by instance and pin
+        starts = {register: patched.registers[register][1]["D"] for register, _ in changed}
+        pin_lines = []
+        if arguments.memory_inputs:
+            compared = 0
+            for name, (master, pins) in sorted(patched.instances.items()):
+                if not is_macro(master):
+                    continue
+                for pin, net in sorted(pins.items()):
+                    if patched.direction(master, pin) != "INPUT":
+                        continue
+                    release_net = release.instances[name][1].get(pin)
+                    if release_net is None:
+                        raise NetlistError(f"{name}/{pin} is open in the release")
+                    compared += 1
+                    if key(patched.value(net)) != key(release.value(release_net)):
+                        changed.append((f"{name}/{pin}", "pin"))
+                        starts[f"{name}/{pin}"] = net
+            pin_lines = [f"memory input pins with the release's function: "
+                         f"{compared - sum(kind == 'pin' for _, kind in changed)} of {compared}"]
         if not changed:
             raise NetlistError("no register of the patched netlist differs from the release")
 
         lines = [f"registers with the release's next state: {same}",
-                 f"changed registers: {len(changed)}", ""]
+                 f"changed registers: {sum(kind in ('new', 'changed') for _, kind in changed)}"] + pin_lines + [""]
+        if arguments.dropped:
+            lines[-1:-1] = [f"register of the release that the patched netlist drops: {name}, left in place"
+                            for name in arguments.dropped]
         tap_lines = ["register\tkind\tpatched_net\trelease_net\tpolarity"]
         total = 0
         plans = []
         cache = {}
         if arguments.cache and Path(arguments.cache).exists():
             cache = pickle.loads(Path(arguments.cache).read_bytes())
-        for register, kind in changed:
-            master, pins = patched.registers[register]
+        cut_nets = sorted(net for net in patched.driver if any(fnmatch.fnmatchcase(net, pattern)
+                                                                 for pattern in arguments.cut))
+        for pattern in arguments.cut:
+            if not any(fnmatch.fnmatchcase(net, pattern) for net in cut_nets):
+                raise NetlistError(f"no net of the patched netlist matches the cut point {pattern}")
+        kinds = {}
+        index = 0
+        while index < len(changed):
+            register, kind = changed[index]
+            index += 1
+            kinds[register] = kind
+            start = starts[register]
             gates = set()
             taps = {}
             own = []
-            queue = [pins["D"]]
+            queue = [start]
             seen = set()
             while queue:
                 net = queue.pop()
@@ -645,6 +801,12 @@ def main():
                 matches = by_signature.get(key(patched.value(net)))
                 if matches:
                     taps[net] = matches
+                    continue
+                if net in cut_nets and net != start:
+                    own.append((net, net))
+                    if net not in starts:
+                        starts[net] = net
+                        changed.append((net, "cut"))
                     continue
                 driver = patched.fanin(net)
                 if driver is None:
@@ -657,8 +819,9 @@ def main():
                 gates.add((name, cell))
                 queue.extend(inputs)
             total += len(gates)
+            end = {"cut": "the wire", "pin": "the pin"}.get(kind, "its D pin")
             lines.append(f"{register} ({kind}): {len(gates)} gates between {len(taps)} taps, "
-                         f"{len(own)} new registers and its D pin")
+                         f"{len(own)} new registers{' and wires' if arguments.cut else ''} and {end}")
             for name, cell in sorted(gates):
                 lines.append(f"    gate {name} {cell}")
             for net, matches in sorted(taps.items()):
@@ -668,7 +831,7 @@ def main():
                 for name, polarity in best:
                     tap_lines.append(f"{register}\ttap\t{net}\t{name}\t{polarity}")
             for net, source in own:
-                lines.append(f"    new register {source} on {net}")
+                lines.append(f"    {'wire' if source == net else 'new register'} {source} on {net}")
                 tap_lines.append(f"{register}\tregister\t{net}\t{source}\t+")
             # the cone on spare gates: literals are the taps in each polarity that the release has, and
             # the new registers' inverted outputs, the only output of a spare flip-flop
@@ -682,7 +845,7 @@ def main():
             for net, source in own:
                 literals.append(patched.value(net))
                 names.append(net)
-            tables, target, mask = truth_tables(literals, patched.value(pins["D"]))
+            tables, target, mask = truth_tables(literals, patched.value(start))
             cache_key = (tuple(tables), target, mask, arguments.depth, arguments.extra)
             if cache_key in cache:
                 size, solutions = cache[cache_key]
@@ -706,12 +869,22 @@ def main():
             Path(arguments.cache).write_bytes(pickle.dumps(cache))
 
         # spare cells for each tree, from the output back
-        places = read_places(arguments.def_file)
+        orients = {}
+        places = read_places(arguments.def_file, orients)
         spares = Spares(release, places)
         port_nets = {name for name in release.ports}
+        ends = {}
+        pins = [register for register, kind in kinds.items() if kind == "pin"]
+        if pins:
+            masters = {release.instances[register.rsplit("/", 1)[0]][0] for register in pins}
+            offsets, sizes = read_pin_offsets(arguments.lef, masters)
+            for register in pins:
+                instance, pin = register.rsplit("/", 1)
+                ends[register] = pin_place(instance, release.instances[instance][0], pin, places, offsets, sizes,
+                                           orients)
         order = ordered(plans)
         first_place = places[order[0][0]][1:] if order[0][0] in places else (0, 0)
-        assignments = assign(order, release, places, spares, port_nets, first_place)
+        assignments = assign(order, release, places, spares, port_nets, first_place, kinds, ends, arguments.near_loads)
         calls, plan_lines, touched = edits(assignments, release, spares, places, arguments.prefix)
         gates = sum(1 for call in calls if call.startswith("eco_connect") and call.split()[2] == "Y")
         flops = sum(1 for entry in assignments if entry["flop"])

@@ -1,23 +1,30 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-# Timing of the change on extracted wires at the slow and fast corners. Ends that miss the ECO stage's hold
-# target get a spare hold cell, or a spare buffer, of the group nearest them, written as edits for the next
-# round of the layout; the round after that must leave none.
+# Timing of the change on extracted wires at the slow and fast corners, and the typical one if asked for.
+# Ends that miss the ECO stage's hold target get a spare hold cell, or a spare buffer, of the group nearest
+# them, written as edits for the next round of the layout; the round after that must leave none.
 set routed_db $::env(ECO_ROUTED_DB)
 set output_dir $::env(ECO_OUTPUT)
 set used_file $::env(ECO_USED)
 set repair_file $::env(ECO_REPAIR_EDITS)
 set prefix $::env(ECO_PREFIX)
+set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slow fast"}]
+# memory inputs held to the settings' memory_hold_target rather than the common margin
+set memory_target [expr {[info exists ::env(ECO_MEMORY_HOLD)] && $::env(ECO_MEMORY_HOLD)}]
+# pins, each with the spare hold cell nearest it kept for it alone
+set reserved_pins [expr {[info exists ::env(ECO_RESERVED_PINS)] ? $::env(ECO_RESERVED_PINS) : ""}]
 file mkdir $output_dir
 
-define_corners slow fast
+define_corners {*}$corners
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
+set corner_libs {slow _SS_ typical _TT_ fast _FF_}
 foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  foreach corner $corners {
+    read_liberty -corner $corner [string map [list _SS_ [dict get $corner_libs $corner]] $lib]
+  }
 }
 read_db $routed_db
 set ::clock_tree_built 1
@@ -27,7 +34,7 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $output_dir/routed.spef
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $output_dir/routed.spef
 }
 
@@ -36,6 +43,36 @@ set slacks [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -sce
 lassign $slacks setup_slow hold_slow hold_fast setup_fast
 puts [format "eco: setup SS %.2f ps, FF %.2f ps; hold SS %.2f ps, FF %.2f ps; %d slew and %d capacitance misses" \
   $setup_slow $setup_fast $hold_slow $hold_fast [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+if {"typical" in $corners} {
+  puts [format "eco: setup TT %.2f ps; hold TT %.2f ps" [sta::worst_slack -max -scene typical] \
+    [sta::worst_slack -min -scene typical]]
+}
+
+# the memories' input pins, their worst hold at FF before any target is applied
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        lappend memory_pins [get_pins [string map {\\ {}} [$iterm getName]]]
+      }
+    }
+  }
+}
+if {$memory_target} {
+  set memory_paths [find_timing_paths -path_delay min -scenes fast -to $memory_pins -group_path_count 5 \
+    -endpoint_path_count 1]
+  foreach path $memory_paths {
+    puts [format "eco: memory input hold at FF %.2f ps at %s" [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  foreach name $reserved_pins {
+    set path [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]]
+    puts [format "eco: memory input hold at FF %.2f ps at %s (its own spare hold cell kept)" \
+      [get_property [lindex $path 0] slack] $name]
+  }
+  apply_memory_hold_target $hold_margin_eco
+}
 
 # the change's own paths and the paths from the ready input
 set used {}
@@ -47,6 +84,10 @@ foreach name [split [read $stream] \n] {
 }
 close $stream
 set used_cells [get_cells $used]
+if {"typical" in $corners} {
+  report_checks -path_delay max -scenes typical -group_path_count 10 -sort_by_slack -format end \
+    > $output_dir/worst_ends_typical.rpt
+}
 set outputs [get_pins -of_objects $used_cells -filter "direction==output"]
 foreach {corner check name} {slow max setup_slow fast min hold_fast slow min hold_slow} {
   report_checks -path_delay $check -scenes $corner -through $outputs -format full_clock_expanded \
@@ -67,6 +108,10 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -
   > $output_dir/worst_hold_paths_fast.rpt
 
 # hold under the target: a spare hold cell in front of the end, from the nearest group with one free
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set free {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -77,6 +122,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set kept [dict create]
+foreach name $reserved_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lassign [pin_center $iterm] x y
+  set best {}
+  foreach entry $free {
+    lassign $entry spare is_hold fx fy
+    set cost [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$is_hold && ($best eq "" || $cost < [lindex $best 1])} {
+      set best [list $spare $cost $entry]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no spare hold cell is left to keep for $name"
+  }
+  dict set kept $name [lindex $best 2]
+  set free [lsearch -all -inline -not -index 0 $free [lindex $best 0]]
+  puts [format "eco: spare %s kept for %s, %.1f um away" [lindex $best 0] $name [expr {[lindex $best 1] / 1000.0}]]
+}
+
 set repairs {}
 set late_ends [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin_eco \
   -group_path_count 100 -endpoint_path_count 1]
@@ -91,8 +156,15 @@ foreach path $late_ends {
   }
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
+  if {[$inst isBlock]} {
+    lassign [pin_center $iterm] x y
+  }
   set best {}
-  foreach entry $free {
+  set candidates $free
+  if {[dict exists $kept $pin_name]} {
+    set candidates [list [dict get $kept $pin_name]]
+  }
+  foreach entry $candidates {
     lassign $entry name is_hold fx fy
     set cost [expr {abs($fx - $x) + abs($fy - $y) + ($is_hold ? 0 : 5000)}]
     if {$best eq "" || $cost < [lindex $best 1]} {
@@ -104,6 +176,7 @@ foreach path $late_ends {
   }
   set spare [lindex $best 0]
   set free [lsearch -all -inline -not -index 0 $free $spare]
+  dict unset kept $pin_name
   incr number
   set net [[$iterm getNet] getName]
   set new_net ${prefix}_hold_$number

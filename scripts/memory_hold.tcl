@@ -5,6 +5,8 @@ set layout_db $::env(MEMORY_HOLD_DB)
 set spef $::env(MEMORY_HOLD_SPEF)
 set margin $::env(MEMORY_HOLD_MARGIN)
 set report_file $::env(MEMORY_HOLD_REPORT)
+# pins that must be among the timed ones, such as a pin that a change took off its tie
+set required [expr {[info exists ::env(MEMORY_HOLD_PINS)] ? $::env(MEMORY_HOLD_PINS) : ""}]
 
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -67,6 +69,17 @@ foreach row $rows {
 }
 close $table
 
+set missing {}
+foreach name $required {
+  set row [lsearch -inline -index 0 -exact $rows $name]
+  if {$row eq ""} {
+    lappend missing $name
+    puts "memory_hold:   $name is not among the timed pins"
+  } else {
+    puts [format "memory_hold:   %s %.2f ps (named)" {*}$row]
+  }
+}
+
 set misses [lsearch -all -inline -regexp [lmap row $rows { expr {[lindex $row 1] < $margin ? [lindex $row 0] : ""} }] {.}]
 puts [format "memory_hold: %d memory input pins timed at FF, %d tied, %d unchecked, margin %.1f ps" \
   [llength $rows] [llength $tied] [llength $unchecked] $margin]
@@ -76,7 +89,7 @@ foreach row [lrange $rows 0 4] {
 foreach name $unchecked {
   puts "memory_hold:   no hold check at $name"
 }
-if {![llength $rows] || [llength $unchecked] || [llength $misses]} {
+if {![llength $rows] || [llength $unchecked] || [llength $misses] || [llength $missing]} {
   puts "memory_hold: miss ([llength $misses] pins under the margin)"
   exit 1
 }

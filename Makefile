@@ -115,6 +115,7 @@ include grade/grade.mk
 include eco/release_2_1.mk
 include k4/k4.mk
 include eco/release_3_1.mk
+include eco/release_3_1_layout.mk
 
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
 # own checks; every step runs, and the target fails at the end if any of them failed. Release 1.0's layout,

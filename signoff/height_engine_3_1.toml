@@ -44,7 +44,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after the first global placement, the spare flip-flops with them"
 
-# GOALS AND FROZEN: to be set from the plan run
+# A metal-only change: release 3.0's routed layout is the start, and its cells, places, fill, clock tree,
+# pins and outline stay, with the power grid above the signal layers.
+[frozen]
+start = "$build/k4/build/finish/height_engine.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 3.1 is made in metal only on release 3.0's spare cells: the spare gates and flip-flops that it uses are the same cells in the same places, already placed, powered and clocked, and only their connections and the wires of the nets that gain or lose a pin change, on M1 to M7"
+
+# Goals from the plan, set before the change was routed: no cell added, removed, moved or resized; the 70
+# nets that the plan names (the change's new nets, release 3.0's nets that gain or lose a pin, and the nets
+# of the cells left without a load), with 10%; the 10 ps setup guard at SS; hold of 6 ps at FF in both
+# modes; the derivative's static drop and standard-cell power at TT.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 77
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.55
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.646
 
 # resets arrive asynchronously and pass through reset_sync in their own domain
 [[crossing]]

@@ -25,12 +25,13 @@ R31_SETUP_GUARD = 10
 
 # The plan's cut points: each queue entry's load select, read term and the head selection, named in the
 # copy's output unit. The history's bit 38 was written from a register that the copy no longer has; that
-# register stays placed and keeps its scan connections.
+# register stays placed and keeps its scan connections, and the three hold cells that release 3.0 put in
+# front of the memory pin stay there, the new tree feeding the first of them.
 R31_CUTS = 'stream.queue_list_full_load*' 'stream.queue_list_full_read*' stream.queue_head_list_full
 R31_DROPPED = 'backtrack.history_write_data[38]$$_DFFE_PP_'
 R31_NEW_PIN = history.memory.memory/wd_in[38]
 R31_CONE_OPTIONS = --depth 4 --extra 1 --prefix eco_3_1 --cut $(R31_CUTS) --dropped $(R31_DROPPED) --memory-inputs \
-  --near-loads
+  --near-loads --keep-pin-buffers
 
 # The rounds time SS, TT and FF, and hold the memory inputs to memory_hold_target on the flow's timing; the
 # spare hold cell nearest the history's new write pin is kept for that pin.

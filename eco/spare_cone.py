@@ -557,7 +557,26 @@ def net_name(prefix, name):
     return prefix + "_" + re.sub(r"\W+", "_", name).strip("_")
 
 
-def edits(assignments, release, spares, places, prefix):
+def buffer_chain(release, instance, pin):
+    """The buffers and hold cells in a row in front of a pin, each net with that one load, from the pin back."""
+    loads = {}
+    for name, (master, pins) in release.instances.items():
+        for other, net in pins.items():
+            if release.direction(master, other) == "INPUT":
+                loads.setdefault(net, []).append((name, other))
+    chain = []
+    net = release.instances[instance][1][pin]
+    while net in release.driver and len(loads.get(net, [])) == 1:
+        driver = release.driver[net][0]
+        master, pins = release.instances[driver]
+        if not master.startswith(("BUF", "HB")) or driver.startswith("spare_"):
+            break
+        chain.append(driver)
+        net = pins["A"]
+    return chain
+
+
+def edits(assignments, release, spares, places, prefix, targets=None):
     """Tcl calls that make each tree on its spare cells, and the lines of the plan."""
     calls, lines = [], []
     flop_of = {entry["register"]: entry["flop"] for entry in assignments}
@@ -661,12 +680,19 @@ def edits(assignments, release, spares, places, prefix):
             lines.append(f"    the wire {register} is {wire_of[register]}")
         elif entry["kind"] == "pin":
             instance, pin = register.rsplit("/", 1)
+            chain = (targets or {}).get(register, [])
+            if chain:
+                instance, pin = chain[-1], "A"
             old = release.instances[instance][1][pin]
             counter[0] += 1
             out = make(net_name(prefix, register))
             calls.append(f"eco_connect {instance} {pin} {out}")
             touched.update([old, out])
-            lines.append(f"    {register} keeps its cell: {pin}={out}, was {old}")
+            if chain:
+                lines.append(f"    {register} keeps its cell and its buffers {' '.join(reversed(chain))}: "
+                             f"{instance}/{pin}={out}, was {old}")
+            else:
+                lines.append(f"    {register} keeps its cell: {pin}={out}, was {old}")
             sweep(old, (instance, pin))
         else:
             master, pins = release.registers[register]
@@ -706,6 +732,8 @@ def main():
                         help="registers of the release that the patched netlist no longer has, left in place")
     parser.add_argument("--near-loads", action="store_true",
                         help="take each new register's flip-flop from the group nearest the cells that read it")
+    parser.add_argument("--keep-pin-buffers", action="store_true",
+                        help="feed a changed memory pin through the buffers and hold cells that drive it alone")
     parser.add_argument("--memory-inputs", action="store_true",
                         help="compare the memories' input pins too, and plan a tree into each that changes")
     arguments = parser.parse_args()
@@ -874,6 +902,7 @@ def main():
         spares = Spares(release, places)
         port_nets = {name for name in release.ports}
         ends = {}
+        targets = {}
         pins = [register for register, kind in kinds.items() if kind == "pin"]
         if pins:
             masters = {release.instances[register.rsplit("/", 1)[0]][0] for register in pins}
@@ -882,10 +911,14 @@ def main():
                 instance, pin = register.rsplit("/", 1)
                 ends[register] = pin_place(instance, release.instances[instance][0], pin, places, offsets, sizes,
                                            orients)
+                if arguments.keep_pin_buffers:
+                    targets[register] = buffer_chain(release, instance, pin)
+                    if targets[register]:
+                        ends[register] = places[targets[register][-1]][1:]
         order = ordered(plans)
         first_place = places[order[0][0]][1:] if order[0][0] in places else (0, 0)
         assignments = assign(order, release, places, spares, port_nets, first_place, kinds, ends, arguments.near_loads)
-        calls, plan_lines, touched = edits(assignments, release, spares, places, arguments.prefix)
+        calls, plan_lines, touched = edits(assignments, release, spares, places, arguments.prefix, targets)
         gates = sum(1 for call in calls if call.startswith("eco_connect") and call.split()[2] == "Y")
         flops = sum(1 for entry in assignments if entry["flop"])
         lines += ["plan on spare cells", f"spare gates {gates}, spare flip-flops {flops}, "

@@ -34,9 +34,11 @@ R31_CONE_OPTIONS = --depth 4 --extra 1 --prefix eco_3_1 --cut $(R31_CUTS) --drop
   --near-loads --keep-pin-buffers
 
 # The rounds time SS, TT and FF, and hold the memory inputs to memory_hold_target on the flow's timing; the
-# spare hold cell nearest the history's new write pin is kept for that pin.
+# spare hold cell nearest the history's new write pin is kept for that pin. Hold ends that release 3.0
+# already had, timed the same way, are repaired only where the change makes them worse.
+R31_HOLD_BASELINE = $(abspath $(R31_DIR))/release_timing/hold_ends.tsv
 r31_env = FLOW_SETTINGS=$(R31_SETTINGS) FUNC_SDC=$(R31_SDC) ECO_CORNERS="slow typical fast" ECO_MEMORY_HOLD=1 \
-  ECO_RESERVED_PINS="$(R31_NEW_PIN)"
+  ECO_RESERVED_PINS="$(R31_NEW_PIN)" ECO_HOLD_BASELINE=$(R31_HOLD_BASELINE)
 
 .PHONY: r31_synth r31_cone r31_layout r31_gds r31_views r31_release_views r31_equiv r31_layout_checks r31_signoff \
   r31_slack r31_memory_hold r31_timing r31_picture r31_masks r31_spares
@@ -59,11 +61,24 @@ $(R31_DIR)/cone/edits.tcl: $(R31_DIR)/cone/inputs.sha256
 
 r31_cone: $(R31_DIR)/cone/edits.tcl
 
+# release 3.0 timed by the rounds' own finish stage, for its hold ends
+$(R31_DIR)/release_timing/inputs.sha256: $(R31_DIR)/design.json eco/spare_finish.tcl flow/settings.tcl $(R31_SETTINGS) \
+  FORCE | k4_gds
+	$(call update_stamp,$(filter-out FORCE,$^) $(R31_START_DB) $(R31_SDC),$(r31_env) release timing)
+
+$(R31_HOLD_BASELINE): $(R31_DIR)/release_timing/inputs.sha256
+	: > $(R31_DIR)/release_timing/no_cells.txt
+	$(r31_env) ECO_HOLD_BASELINE= ECO_ROUTED_DB=$(R31_START_DB) ECO_OUTPUT=$(R31_DIR)/release_timing \
+	  ECO_USED=$(R31_DIR)/release_timing/no_cells.txt ECO_REPAIR_EDITS=$(R31_DIR)/release_timing/repair.tcl \
+	  ECO_PREFIX=eco_3_1 $(call pnr_run,eco/spare_finish.tcl,$(R31_DIR)/release_timing/finish.log) > /dev/null \
+	  || { grep "^eco:\|rror" $(R31_DIR)/release_timing/finish.log | tail; exit 1; }
+	@grep "^eco:" $(R31_DIR)/release_timing/finish.log
+
 r31_round = $(call spare_round,$(1),$(2),$(3),$(r31_env),$(R31_START_DB),$(R31_START_DEF),$(R31_SETUP_GUARD),eco_3_1)
 
 R31_ROUND_SCRIPTS = eco/spare_layout.tcl eco/splice_def.py eco/spare_import.tcl eco/spare_finish.tcl flow/settings.tcl \
   $(R31_SETTINGS)
-$(R31_DIR)/round_a/inputs.sha256: $(R31_DIR)/cone/edits.tcl $(R31_ROUND_SCRIPTS) FORCE
+$(R31_DIR)/round_a/inputs.sha256: $(R31_DIR)/cone/edits.tcl $(R31_HOLD_BASELINE) $(R31_ROUND_SCRIPTS) FORCE
 	$(call update_stamp,$(filter-out FORCE,$^) $(R31_START_DB) $(R31_SDC),$(r31_env) round a)
 
 $(R31_DIR)/round_a/repair.tcl: $(R31_DIR)/round_a/inputs.sha256

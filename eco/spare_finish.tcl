@@ -14,6 +14,9 @@ set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slo
 set memory_target [expr {[info exists ::env(ECO_MEMORY_HOLD)] && $::env(ECO_MEMORY_HOLD)}]
 # pins, each with the spare hold cell nearest it kept for it alone
 set reserved_pins [expr {[info exists ::env(ECO_RESERVED_PINS)] ? $::env(ECO_RESERVED_PINS) : ""}]
+# The hold ends of the release as this stage times them: an end that the change leaves no worse is not
+# repaired, since the release was signed off with it and a hold cell on a port's path would change its arc.
+set baseline_file [expr {[info exists ::env(ECO_HOLD_BASELINE)] ? $::env(ECO_HOLD_BASELINE) : ""}]
 file mkdir $output_dir
 
 define_corners {*}$corners
@@ -83,13 +86,15 @@ foreach name [split [read $stream] \n] {
   }
 }
 close $stream
-set used_cells [get_cells $used]
 if {"typical" in $corners} {
   report_checks -path_delay max -scenes typical -group_path_count 10 -sort_by_slack -format end \
     > $output_dir/worst_ends_typical.rpt
 }
-set outputs [get_pins -of_objects $used_cells -filter "direction==output"]
-foreach {corner check name} {slow max setup_slow fast min hold_fast slow min hold_slow} {
+set outputs {}
+if {[llength $used]} {
+  set outputs [get_pins -of_objects [get_cells $used] -filter "direction==output"]
+}
+foreach {corner check name} [expr {[llength $used] ? {slow max setup_slow fast min hold_fast slow min hold_slow} : {}}] {
   report_checks -path_delay $check -scenes $corner -through $outputs -format full_clock_expanded \
     > $output_dir/new_paths_$name.rpt
   report_checks -path_delay $check -scenes $corner -through $outputs -group_path_count 30 -format end \
@@ -142,14 +147,36 @@ foreach name $reserved_pins {
   puts [format "eco: spare %s kept for %s, %.1f um away" [lindex $best 0] $name [expr {[lindex $best 1] / 1000.0}]]
 }
 
+set baseline [dict create]
+if {$baseline_file ne ""} {
+  set stream [open $baseline_file]
+  foreach line [lrange [split [read $stream] \n] 1 end] {
+    if {$line ne ""} {
+      dict set baseline {*}[split $line \t]
+    }
+  }
+  close $stream
+}
+
 set repairs {}
 set late_ends [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin_eco \
   -group_path_count 100 -endpoint_path_count 1]
+set ends_file [open $output_dir/hold_ends.tsv w]
+puts $ends_file "pin\thold_slack_ps"
+foreach path $late_ends {
+  puts $ends_file [format "%s\t%.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $ends_file
 set number 0
 foreach path $late_ends {
   set pin [get_property $path endpoint]
   set pin_name [get_full_name $pin]
   set slack [get_property $path slack]
+  if {[dict exists $baseline $pin_name] && $slack >= [dict get $baseline $pin_name] - 0.01} {
+    puts [format "eco: hold %.2f ps at %s, %.2f ps in the release: left as it was signed off" $slack $pin_name \
+      [dict get $baseline $pin_name]]
+    continue
+  }
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} {
     error "eco: hold end $pin_name is not a cell pin"

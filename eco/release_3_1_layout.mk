@@ -31,14 +31,15 @@ R31_CUTS = 'stream.queue_list_full_load*' 'stream.queue_list_full_read*' stream.
 R31_DROPPED = 'backtrack.history_write_data[38]$$_DFFE_PP_'
 R31_NEW_PIN = history.memory.memory/wd_in[38]
 R31_CONE_OPTIONS = --depth 4 --extra 1 --prefix eco_3_1 --cut $(R31_CUTS) --dropped $(R31_DROPPED) --memory-inputs \
-  --near-loads --keep-pin-buffers
+  --near-loads --keep-pin-buffers --tap-load-cost 10 --x-safe
 
 # The rounds time SS, TT and FF, and hold the memory inputs to memory_hold_target on the flow's timing; the
 # spare hold cell nearest the history's new write pin is kept for that pin. Hold ends that release 3.0
-# already had, timed the same way, are repaired only where the change makes them worse.
+# already had, timed the same way, are repaired only where the change makes them worse. The tracks beside
+# the clock wires are closed to the changed nets, so that the clock figures stay release 3.0's.
 R31_HOLD_BASELINE = $(abspath $(R31_DIR))/release_timing/hold_ends.tsv
 r31_env = FLOW_SETTINGS=$(R31_SETTINGS) FUNC_SDC=$(R31_SDC) ECO_CORNERS="slow typical fast" ECO_MEMORY_HOLD=1 \
-  ECO_RESERVED_PINS="$(R31_NEW_PIN)" ECO_HOLD_BASELINE=$(R31_HOLD_BASELINE)
+  ECO_RESERVED_PINS="$(R31_NEW_PIN)" ECO_HOLD_BASELINE=$(R31_HOLD_BASELINE) ECO_CLOCK_HALO=1
 
 .PHONY: r31_synth r31_cone r31_layout r31_gds r31_views r31_release_views r31_equiv r31_layout_checks r31_signoff \
   r31_slack r31_memory_hold r31_timing r31_picture r31_masks r31_spares
@@ -84,7 +85,7 @@ $(R31_DIR)/round_a/inputs.sha256: $(R31_DIR)/cone/edits.tcl $(R31_HOLD_BASELINE)
 $(R31_DIR)/round_a/repair.tcl: $(R31_DIR)/round_a/inputs.sha256
 	$(call r31_round,$(abspath $(R31_DIR))/cone/edits.tcl,$(R31_DIR)/round_a,$(R31_DIR)/round_a/finish)
 
-$(R31_DIR)/round_b/inputs.sha256: $(R31_DIR)/round_a/repair.tcl FORCE
+$(R31_DIR)/round_b/inputs.sha256: $(R31_DIR)/round_a/repair.tcl $(R31_DIR)/round_a/inputs.sha256 FORCE
 	$(call update_stamp,$(filter-out FORCE,$^) $(R31_DIR)/cone/edits.tcl,round b)
 
 $(R31_ODB) $(R31_DEF) &: $(R31_DIR)/round_b/inputs.sha256

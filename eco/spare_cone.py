@@ -264,6 +264,37 @@ def _product(pools, kind, split):
                     yield first, second, third
 
 
+TERNARY = {
+    "INV": lambda a: (a[1], a[0]),
+    "NAND2": lambda a, b: (a[1] & b[1], a[0] | b[0]),
+    "NOR2": lambda a, b: (a[1] | b[1], a[0] & b[0]),
+    "XOR2": lambda a, b: ((a[0] & b[0]) | (a[1] & b[1]), (a[0] & b[1]) | (a[1] & b[0])),
+    "AOI21": lambda a1, a2, b: ((a1[1] & a2[1]) | b[1], (a1[0] | a2[0]) & b[0]),
+    "OAI21": lambda a1, a2, b: ((a1[1] | a2[1]) & b[1], (a1[0] & a2[0]) | b[0]),
+}
+
+
+def x_safe(tree, tables, mask, unknown):
+    """Whether the tree gives a known output, in four-state simulation, wherever its function does not depend
+    on one of the unknown literals (registers without a reset start unknown). Each signal is a pair of
+    masks over the rows: where it can be 0, where it can be 1."""
+    def evaluate(node, values):
+        if node[0] == "literal":
+            return values[node[1]]
+        return TERNARY[node[0]](*(evaluate(child, values) for child in node[1:]))
+    for index in unknown:
+        known = [(mask & ~table, table) for table in tables]
+        low, high = list(known), list(known)
+        low[index], high[index] = (mask, 0), (0, mask)
+        unset = list(known)
+        unset[index] = (mask, mask)
+        at_low, at_high = evaluate(tree, low)[1], evaluate(tree, high)[1]
+        can_low, can_high = evaluate(tree, unset)
+        if mask & ~(at_low ^ at_high) & can_low & can_high:
+            return False
+    return True
+
+
 def tree_gates(tree):
     if tree[0] == "literal":
         return []
@@ -387,7 +418,8 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-def assign(plans, release, places, spares, port_nets, first_place, kinds=None, ends=None, near_loads=False):
+def assign(plans, release, places, spares, port_nets, first_place, kinds=None, ends=None, near_loads=False,
+           load_cost=0.0):
     # nets into the cells that drive output ports: a tap there would slow a port's clock-to-output arc
     port_feeds = set()
     for port, direction in release.ports.items():
@@ -396,6 +428,14 @@ def assign(plans, release, places, spares, port_nets, first_place, kinds=None, e
             master, pins = release.instances[cell]
             port_feeds.update(net for pin, net in pins.items() if release.direction(master, pin) == "INPUT")
     avoided = port_nets | port_feeds
+
+    # loads of each release net: a tap on a net of many loads reroutes all of its wire
+    fanout = {}
+    if load_cost:
+        for name, (master, pins) in release.instances.items():
+            for pin, net in pins.items():
+                if release.direction(master, pin) == "INPUT":
+                    fanout[net] = fanout.get(net, 0) + 1
 
     """Spare cells and tap nets for each register's tree, group by group from the output back."""
     assignments = []
@@ -450,6 +490,16 @@ def assign(plans, release, places, spares, port_nets, first_place, kinds=None, e
                     return min(drivers, key=lambda p: distance(p, point))
             return point
 
+        def literal_cost(literal, point):
+            """Distance to the tap's nearest driver, and the price of its net's loads."""
+            if not load_cost:
+                return distance(literal_point(literal, point), point), 0.0
+            net, polarity = literal.lstrip("~"), "-" if literal.startswith("~") else "+"
+            costs = [(distance(places[release.driver[name][0]][1:], point), load_cost * fanout.get(name, 0))
+                     for name, sign in taps.get(net, []) if sign == polarity and name in release.driver
+                     and release.driver[name][0] in places and name not in avoided]
+            return min(costs, key=sum) if costs else (0.0, 0.0)
+
         # each gate in the group nearest the cell it drives that still has a cell of its kind; the tree of
         # least estimated wire, with ten microns for each gate
         def usable(node):
@@ -464,10 +514,12 @@ def assign(plans, release, places, spares, port_nets, first_place, kinds=None, e
             if not usable(tree):
                 return None
             if tree[0] == "literal":
-                return distance(literal_point(names[tree[1]], root_point), root_point), []
+                length, price = literal_cost(names[tree[1]], root_point)
+                return length + price, [], price
             taken = {}
             groups = []
             cost = [10.0 * len(tree_gates(tree))]
+            prices = [0.0]
 
             def visit(node, parent_point):
                 kind = node[0]
@@ -482,21 +534,24 @@ def assign(plans, release, places, spares, port_nets, first_place, kinds=None, e
                 cost[0] += distance(point, parent_point)
                 for child in node[1:]:
                     if child[0] == "literal":
-                        cost[0] += distance(literal_point(names[child[1]], point), point)
+                        length, price = literal_cost(names[child[1]], point)
+                        cost[0] += length + price
+                        prices[0] += price
                     elif not visit(child, point):
                         return False
                 return True
             if not visit(tree, root_point):
                 return None
-            return cost[0], groups
+            return cost[0], groups, prices[0]
         choice = None
         for tree in trees:
             result = allocation(tree)
             if result is not None and (choice is None or result[0] < choice[0]):
-                choice = (result[0], tree, result[1])
+                choice = (result[0], tree, result[1], result[2])
         if choice is None:
             raise NetlistError(f"{register}: the spare groups hold the cells of none of its trees")
-        wire, tree, gate_groups = choice
+        wire, tree, gate_groups, price = choice
+        wire -= price
         if new:
             group = flop_group
         elif gate_groups:
@@ -523,7 +578,7 @@ def assign(plans, release, places, spares, port_nets, first_place, kinds=None, e
                     raise NetlistError(f"{register}: tap {literal} has no net in the release but a port's or one "
                                        f"into a port's driver")
                 return min(candidates, key=lambda name: (distance(places.get(release.driver[name][0], ("", 0, 0))[1:],
-                                                                  place), name))
+                                                                  place) + load_cost * fanout.get(name, 0), name))
             if net in own:
                 return ("register", own[net])
             raise NetlistError(f"{register}: literal {literal} is neither a tap nor a new register")
@@ -732,6 +787,12 @@ def main():
                         help="registers of the release that the patched netlist no longer has, left in place")
     parser.add_argument("--near-loads", action="store_true",
                         help="take each new register's flip-flop from the group nearest the cells that read it")
+    parser.add_argument("--tap-load-cost", type=float, default=0.0, metavar="UM",
+                        help="microns added to a tap's distance for each load its net has, since the whole net is "
+                             "routed again")
+    parser.add_argument("--x-safe", action="store_true",
+                        help="keep only trees that pass no unknown start value of a new register where it can't "
+                             "matter, as four-state simulation of the netlist would show")
     parser.add_argument("--keep-pin-buffers", action="store_true",
                         help="feed a changed memory pin through the buffers and hold cells that drive it alone")
     parser.add_argument("--memory-inputs", action="store_true",
@@ -887,6 +948,14 @@ def main():
                 return (len(gates), max(gates.count(kind) for kind in set(gates)) if gates else 0,
                         sum(kind in ("AOI21", "OAI21") for kind in gates), tree_text(tree, names))
             solutions.sort(key=fit)
+            if arguments.x_safe:
+                unknown = [index for index, name in enumerate(names) if name in {net for net, _ in own}]
+                safe = [tree for tree in solutions if x_safe(tree, tables, mask, unknown)]
+                if not safe:
+                    raise NetlistError(f"{register}: every tree found passes an unknown start value on")
+                lines.append(f"    {len(safe)} of {len(solutions)} trees give a known output wherever the new "
+                             f"registers' unknown start values don't matter")
+                solutions = safe
             lines.append(f"    on spare gates: {size}, for example {tree_text(solutions[0], names)}"
                          f" ({len(solutions)} trees of that size)")
             plans.append((register, solutions, names, taps, own))
@@ -917,7 +986,8 @@ def main():
                         ends[register] = places[targets[register][-1]][1:]
         order = ordered(plans)
         first_place = places[order[0][0]][1:] if order[0][0] in places else (0, 0)
-        assignments = assign(order, release, places, spares, port_nets, first_place, kinds, ends, arguments.near_loads)
+        assignments = assign(order, release, places, spares, port_nets, first_place, kinds, ends, arguments.near_loads,
+                             arguments.tap_load_cost)
         calls, plan_lines, touched = edits(assignments, release, spares, places, arguments.prefix, targets)
         gates = sum(1 for call in calls if call.startswith("eco_connect") and call.split()[2] == "Y")
         flops = sum(1 for entry in assignments if entry["flop"])

@@ -216,6 +216,48 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held as special wires, $held_shapes shapes"
 
+# With ECO_CLOCK_HALO tracks, the tracks beside every clock wire are blocked for the changed nets, so that
+# no new wire runs next to a clock wire and the clock nets keep the release's coupling. M2 stubs of 1 um
+# or less are left open, since they reach cell pins that the changed nets may share.
+set clock_halo [expr {[info exists ::env(ECO_CLOCK_HALO)] ? $::env(ECO_CLOCK_HALO) : 0}]
+if {$clock_halo > 0} {
+  set blocked 0
+  set stub [expr {[$block getDbUnitsPerMicron]}]
+  set tech [ord::get_db_tech]
+  lassign [lmap name $signal_layers { [$tech findLayer $name] getRoutingLevel }] lowest highest
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        set name [$layer getName]
+        set level [$layer getRoutingLevel]
+        if {$level < $lowest || $level > $highest} {
+          continue
+        }
+        set dx [expr {[$box xMax] - [$box xMin]}]
+        set dy [expr {[$box yMax] - [$box yMin]}]
+        if {$name eq [lindex $signal_layers 0] && max($dx, $dy) <= $stub} {
+          continue
+        }
+        set gap [expr {$clock_halo * [$layer getPitch]}]
+        if {$dx >= $dy} {
+          odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [expr {[$box yMax] + $gap}]
+        } else {
+          odb::dbObstruction_create $block $layer [expr {[$box xMin] - $gap}] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]
+        }
+        incr blocked
+      }
+    }
+  }
+  puts "eco: $blocked clock wire shapes blocked with a halo of $clock_halo tracks for the changed nets"
+}
+
 set_routing_layers -signal [join $signal_layers -]
 global_route -verbose
 lassign $signal_layers bottom_layer top_layer

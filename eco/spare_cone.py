@@ -660,9 +660,10 @@ def edits(assignments, release, spares, places, prefix, targets=None):
     def sweep(net, kept_load):
         """The cells that fed a net that lost its last load: inputs to the nearest tie, output open, and so on
         back while a net is left without a load."""
+        moved = {tuple(call.split()[1:3]) for call in calls if call.startswith("eco_connect")}
         loads = [(name, pin) for name, (m, p) in release.instances.items() for pin, n in p.items()
                  if n == net and release.direction(m, pin) == "INPUT" and (name, pin) != kept_load
-                 and name not in opened]
+                 and name not in opened and (name, pin) not in moved]
         if loads or net not in release.driver:
             return
         gate, out_pin = release.driver[net]
@@ -776,7 +777,9 @@ def main():
     parser.add_argument("--taps", required=True, help="tab-separated taps of each changed register")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the release, for places")
     parser.add_argument("--edits", required=True, help="Tcl calls of the change, for the layout stage")
-    parser.add_argument("--registers", required=True, help="spare flip-flop and the new register it holds, a line each")
+    parser.add_argument("--registers", required=True,
+                        help="spare flip-flop and the new register it holds, a line each; each dropped register "
+                             "with a name of its own")
     parser.add_argument("--prefix", default="eco_2_1", help="prefix of new net names")
     parser.add_argument("--cache", help="file that keeps the searches' results between runs")
     parser.add_argument("--extra", type=int, default=1, help="larger trees searched beyond the smallest")
@@ -993,8 +996,11 @@ def main():
         flops = sum(1 for entry in assignments if entry["flop"])
         lines += ["plan on spare cells", f"spare gates {gates}, spare flip-flops {flops}, "
                   f"nets to route {len(touched)}"] + plan_lines
+        # a dropped register keeps its cell and logic but pairs with no register of the patched design
         Path(arguments.registers).write_text("".join(f"{entry['flop']} {entry['register']}\n" for entry in assignments
-                                                      if entry["flop"]))
+                                                      if entry["flop"])
+                                             + "".join(f"{name} {net_name(arguments.prefix, 'dropped ' + name)}\n"
+                                                       for name in arguments.dropped))
         def braced(call):
             return " ".join("{" + word + "}" if index else word for index, word in enumerate(call.split()))
         Path(arguments.edits).write_text("\n".join([braced(call) for call in calls]

@@ -52,9 +52,9 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "release 3.1 is made in metal only on release 3.0's spare cells: the spare gates and flip-flops that it uses are the same cells in the same places, already placed, powered and clocked, and only their connections and the wires of the nets that gain or lose a pin change, on M1 to M7"
 
-# Goals from the plan, set before the change was routed: no cell added, removed, moved or resized; the 67
-# nets that the plan names (the change's new nets, release 3.0's nets that gain or lose a pin, and the old D
-# net of bit 54, left without a load), with 10%; the 10 ps setup guard at SS; hold of 6 ps at FF in both
+# Goals from the plan, set before the change was routed and never widened: no cell added, removed, moved or
+# resized; the 67 nets that the plan named then (the change's new nets, release 3.0's nets that gain or lose
+# a pin, and the old D net of bit 54, left without a load), with 10%; the 10 ps setup guard at SS; hold of 6 ps at FF in both
 # modes; the derivative's static drop and standard-cell power at TT.
 [[goal]]
 figure = "cells_added"

@@ -97,7 +97,7 @@ check:
 
 # The derivative's steps run beside the main flow's, two make jobs at a time, each with THREADS.
 CI_STEPS = test check place equiv early floorplan_check eco_check grade_check grade_early r21_check \
-  k4_check k4_early k4_floorplan_check
+  k4_check k4_early k4_floorplan_check r31_check
 CI_JOBS ?= 2
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) $(CI_STEPS)
@@ -120,7 +120,7 @@ include eco/release_3_1_layout.mk
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
 # own checks; every step runs, and the target fails at the end if any of them failed. Release 1.0's layout,
 # the 1 GHz grade's, which takes release 1.0's pins once it is placed, and the derivative's are built side by
-# side.
+# side; release 3.1's change is made on the derivative's after its sign-off.
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -148,6 +148,9 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for step in k4_test k4_gds k4_views k4_layout_checks k4_equiv k4_signoff k4_memory_hold k4_timing; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for step in r31_test r31_gds r31_views r31_layout_checks r31_equiv r31_signoff r31_memory_hold r31_timing; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

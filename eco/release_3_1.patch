@@ -259,7 +259,7 @@ index c5f9dd0..95fa51b 100644
      return FrameResult(per_window, entries, beats)
  
 diff --git a/rtl/backtrack_unit.sv b/rtl/backtrack_unit.sv
-index 79487f6..7a6d228 100644
+index 79487f6..71bda27 100644
 --- a/rtl/backtrack_unit.sv
 +++ b/rtl/backtrack_unit.sv
 @@ -20,6 +20,7 @@ module backtrack_unit
@@ -270,7 +270,7 @@ index 79487f6..7a6d228 100644
    input  logic                                  history_write_grant,
    output logic                                  profile_start,
    output frame_config_t                         profile_config,
-@@ -176,6 +177,25 @@ module backtrack_unit
+@@ -176,6 +177,31 @@ module backtrack_unit
      end
    end
  
@@ -292,6 +292,12 @@ index 79487f6..7a6d228 100644
 +      history_write_full <= list_full0 || slot_read_data[K-1][34];
 +    end
 +  end
++
++  // The history no longer reads bit 38 of the word register, but a metal-only change can't remove its cell,
++  // so a kept wire holds the register in the netlist and the layout's copy pairs with it.
++  (* keep *) logic history_word_bit38;
++
++  assign history_word_bit38 = history_write_data[SLOT_WIDTH-1];
 +
    always_ff @(posedge gated_clk) begin
      if (reset) begin

@@ -24,13 +24,12 @@ R31_RELEASE_NETLIST = $(K4_VIEWS)/$(DESIGN).v
 R31_SETUP_GUARD = 10
 
 # The plan's cut points: each queue entry's load select, read term and the head selection, named in the
-# copy's output unit. The history's bit 38 was written from a register that the copy no longer has; that
-# register stays placed and keeps its scan connections, and the three hold cells that release 3.0 put in
-# front of the memory pin stay there, the new tree feeding the first of them.
+# copy's output unit. The history's bit 38 was written from release 3.0's word register, which the copy keeps
+# unread; the three hold cells that release 3.0 put in front of the memory pin stay there, the new tree
+# feeding the first of them.
 R31_CUTS = 'stream.queue_list_full_load*' 'stream.queue_list_full_read*' stream.queue_head_list_full
-R31_DROPPED = 'backtrack.history_write_data[38]$$_DFFE_PP_'
 R31_NEW_PIN = history.memory.memory/wd_in[38]
-R31_CONE_OPTIONS = --depth 4 --extra 1 --prefix eco_3_1 --cut $(R31_CUTS) --dropped $(R31_DROPPED) --memory-inputs \
+R31_CONE_OPTIONS = --depth 4 --extra 1 --prefix eco_3_1 --cut $(R31_CUTS) --memory-inputs \
   --near-loads --keep-pin-buffers --tap-load-cost 10 --x-safe
 
 # The rounds time SS, TT and FF, and hold the memory inputs to memory_hold_target on the flow's timing; the
@@ -39,7 +38,7 @@ R31_CONE_OPTIONS = --depth 4 --extra 1 --prefix eco_3_1 --cut $(R31_CUTS) --drop
 # the clock wires are closed to the changed nets, so that the clock figures stay release 3.0's.
 R31_HOLD_BASELINE = $(abspath $(R31_DIR))/release_timing/hold_ends.tsv
 r31_env = FLOW_SETTINGS=$(R31_SETTINGS) FUNC_SDC=$(R31_SDC) ECO_CORNERS="slow typical fast" ECO_MEMORY_HOLD=1 \
-  ECO_RESERVED_PINS="$(R31_NEW_PIN)" ECO_HOLD_BASELINE=$(R31_HOLD_BASELINE) ECO_CLOCK_HALO=1
+  ECO_RESERVED_PINS="$(R31_NEW_PIN)" ECO_HOLD_BASELINE=$(R31_HOLD_BASELINE) ECO_CLOCK_HALO=3
 
 .PHONY: r31_synth r31_cone r31_layout r31_gds r31_views r31_release_views r31_equiv r31_layout_checks r31_signoff \
   r31_slack r31_memory_hold r31_timing r31_picture r31_masks r31_spares

@@ -472,6 +472,61 @@ the clock trees and the chains are release 2.0's. All 19 clock figure lines of `
 (insertion and skew of both clocks at SS, TT and FF, and the memory clock pins) equal release 2.0's, and all
 16 chains shift 512 bits.
 
+Release 3.1
+-----------
+
+Release 3.1 sets ``m_axis_tdata[54]`` as the list-full flag (see the interface reference). It is 1 on a beat
+whose row kept four candidates in the window-row of either wavelength, so a weaker group may have been
+dropped and the point processor can lower the point's weight. Every other bit, ``m_axis_tlast``,
+``m_axis_tuser``, the cycle of every beat, the latency and the status counters are those of release 3.0.
+Release 3.1 is not signed off yet (see the releases document).
+
+The change is made in metal only on the routed database of release 3.0, on its spare cells. Cells, places,
+clock tree, pins, pin order and outline are release 3.0's, and only connections and wires on M1 to M7 change.
+Its views are committed in ``views/release_3_1/``, and its sign-off configuration is
+``signoff/height_engine_3_1.toml``.
+
+.. list-table:: Release 3.1 against release 3.0 (views; sign-off R27 and R30; ``make r31_layout_checks``)
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - ``m_axis_tdata[54]``
+     - 0 in every beat
+     - the list-full flag, from the same output register, loaded with the beat
+   * - clock to ``m_axis_tdata[54]``, SS / TT / FF
+     - 400.6 / 278.0 / 208.6 ps
+     - 463.7 / 316.4 / 233.5 ps
+   * - ``m_axis_tready`` setup, SS / TT / FF
+     - 194.2 / 131.3 / 96.7 ps
+     - 228.8 / 150.4 / 110.9 ps
+   * - ``m_axis_tready`` hold, SS
+     - 143.5 ps
+     - the same
+   * - LEF abstract
+     - release 3.0's
+     - identical
+   * - metal masks to make again
+     - none
+     - 12 (M2 to M7, V1 to V6); every base layer and V7, M8, V8, M9 identical
+   * - spare cells used
+     - none
+     - 9 flip-flops and 34 gates in groups 14, 17, 18, 19, 22, 23, 24, 27, 28 and 29, no hold cell
+   * - spare cells left
+     - 30 groups
+     - 51 flip-flops, 25 INV, 30 BUF, 25 NAND2, 20 NOR2, 22 AOI21, 27 OAI21, 27 XOR2, 30 hold cells; groups 0 to
+       13, 15, 16, 20, 21, 25 and 26 untouched
+   * - ``clk`` insertion and skew at SS
+     - 279.8 ps, 53.9 ps
+     - 280.0 ps, 54.0 ps (same tree, coupling of the new wires)
+   * - scan chains
+     - 16 chains
+     - the same, in the same order, all shift 512 bits
+
+The top must time the block again with release 3.1's models, because the arc of bit 54 and the ready setup
+arc grow. Bit 54 is read only while ``m_axis_tvalid`` is 1, like every data bit.
+
 Release 3.0: the four-candidate derivative
 ------------------------------------------
 

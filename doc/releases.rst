@@ -606,3 +606,43 @@ Open items
 - The memory-input margin (24.80 ps at FF against 20 ps) rests on the kit flip-flop analogy, as for releases
   1.2 to 2.1, and its hold at FF of 9.2 ps leaves 3.2 to 5.2 ps after the 4 to 6 ps that flat chip timing
   takes.
+
+Release 3.1, the list-full flag
+-------------------------------
+
+Release 3.1 adds the list-full flag on ``m_axis_tdata[54]`` to release 3.0, made in metal only on release
+3.0's spare cells, and the tests that release 3.0 left open. It is the level ``height_engine_3_1``, and it is
+not signed off yet: its sign-off (R30) fails one goal, 74 rerouted nets against at most 73, and its own clock
+check finds 7 of 18 clock figure lines 0.1 to 0.2 ps off release 3.0's. No clean release run has been made.
+
+- ``eco/release_3_1.patch`` holds the RTL, model, case generator and model tests. ``make r31_tree`` applies it
+  to a copy of release 3.0's tree in ``build/release_3_1/tree/`` and writes the cases again.
+- ``make r31_test`` runs the copy's model tests and holds its cases to release 3.0's
+  (``scripts/compare_3_1_cases.py``). The runs ``reset_pixel_odd`` and ``ranking`` are changed for the open tests
+  and are held to the model and the bit-54 rule alone.
+- ``make r31_cone`` plans the change (R29), ``make r31_layout`` makes it on release 3.0's routed database in two
+  rounds, and ``make r31_views``, ``make r31_layout_checks``, ``make r31_equiv``, ``make r31_signoff``, ``make
+  r31_memory_hold`` and ``make r31_timing`` build and check the rest. The views are in ``views/release_3_1/``.
+
+The copy's bench passes all 12 runs, 29 of 30 mutants and 20 of 20 in control are killed, and all 15 planted
+faults fail the bench. The one survivor, ``sorted_strength[79]`` held at 0, can't be reached from the ports,
+and the specification gives the bound. The change uses 9 spare flip-flops and 34 spare gates in 10 groups,
+leaves every base layer as it was and remakes 12 metal masks. Setup is +68.4 ps at SS, hold +9.2 ps at FF, and
+the standard cells draw 16.450 mW at TT.
+
+.. figure:: layout_release_3_1_change.png
+
+   The changed nets of release 3.1 (yellow) over the memory channels and the output unit.
+
+Open items
+~~~~~~~~~~
+
+- The sign-off goal on rerouted nets fails (74 against 73). The goal came from an earlier plan, and the RTL
+  changed after it (R29, attempt 5). The plan must tap fewer nets.
+- Seven clock figure lines differ from release 3.0's by up to 0.2 ps, from coupling of the new wires to 82 clock
+  nets, so ``make r31_layout_checks`` fails.
+- Bit 54's hold logic taps the net into the port's buffer, and the clock-to-output arc of bit 54 grows from
+  400.6 to 463.7 ps at SS.
+- The one-cycle pixel reset in ``reset_pixel_odd`` catches the lost reset of ``path_cost.stage4_valid`` only at
+  one cycle of the frame, so a later timing change could hide it. The faults check would then report it.
+- No clean release run of the seven levels has been made.

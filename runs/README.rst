@@ -269,3 +269,21 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 23,702 (6,299 cells, 17,403 macros; release 3.0)
      - r28_k4_clean_run.rst
+   * - R29
+     - release 3.1 plan: 34 spare gates, 9 spare flip-flops, 74 nets
+     - +85.4 (estimate, new paths)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,702 (unchanged)
+     - r29_release_3_1_plan.rst
+   * - R30
+     - release 3.1: metal-only change routed, SIGNOFF FAIL on the goal of 73 rerouted nets (74)
+     - +68.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 23,702 (unchanged)
+     - r30_release_3_1_signoff.rst

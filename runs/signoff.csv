@@ -75,6 +75,22 @@ height_engine_2_1,setup_slack_ns,0.04097
 height_engine_2_1,synth_cells,36209
 height_engine_2_1,timed_endpoints,41064
 height_engine_2_1,wire_length_um,265318
+height_engine_3_1,bench_latency_cycles,2367
+height_engine_3_1,bench_profile_cycles,65536
+height_engine_3_1,cell_area_um2,6299.3
+height_engine_3_1,core_area_um2,42628.7
+height_engine_3_1,die_area_um2,44897.1
+height_engine_3_1,excepted_endpoints,720
+height_engine_3_1,exceptions,6
+height_engine_3_1,hold_slack_ns,0.009214
+height_engine_3_1,max_delays_ns,1.25
+height_engine_3_1,period_ns,1.25
+height_engine_3_1,power_mw,57.2643
+height_engine_3_1,setup_slack_ns,0.068436
+height_engine_3_1,standard_cell_power_mw,16.4497
+height_engine_3_1,synth_cells,33192
+height_engine_3_1,timed_endpoints,39126
+height_engine_3_1,wire_length_um,232533
 height_engine_k4,bench_latency_cycles,2367
 height_engine_k4,bench_profile_cycles,65536
 height_engine_k4,cell_area_um2,6299.3

@@ -18,7 +18,7 @@ row. The picture also shows the M9 power straps.
 
 ## Status
 
-Every release is signed off. The table gives each release's commit, the run that measured its figures and
+Releases 1.0 to 3.0 are signed off, and release 3.1 is not yet. The table gives each release's commit, the run that measured its figures and
 the clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` that signed it off. The details of each
 release are in [Releases](doc/releases.rst).
 
@@ -30,6 +30,7 @@ release are in [Releases](doc/releases.rst).
 | 2.0 | 47a5b42 | the 1 GHz grade, a new layout of release 1.1's function with the same outline and pins | R19 | R20 |
 | 2.1 | b6d988d | the no-temporal-reference flag on `m_axis_tdata[53]`, added to release 2.0 in metal only, on its spare cells | R22 | R23 |
 | 3.0 | f27148d | the four-candidate derivative (K = 4, seven macros, release 2.1's function at 800 MHz) in an outline of its own | R27 | R28 |
+| 3.1 | not released | the list-full flag on `m_axis_tdata[54]`, added to release 3.0 in metal only, on its spare cells | R30 (sign-off fails one goal) | not run |
 
 The last clean run, R28, rebuilt every release from a clean checkout of f27148d and an empty build folder in
 96 minutes. It gave `SIGNOFF PASS` for all six levels, and every own step passed.
@@ -71,7 +72,7 @@ reach a size. The later releases' figures stand beside these in [Releases](doc/r
 The test command for CI is `bash .ci/run`, which runs `make ci`. It runs the model tests, `signoff run
 signoff/height_engine.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement,
 the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF and the
-floorplan check, and then the checks of the patched copies of releases 1.1, 2.0, 2.1 and 3.0. `make ci` runs
+floorplan check, and then the checks of the patched copies of releases 1.1, 2.0, 2.1, 3.0 and 3.1. `make ci` runs
 its steps two make jobs at a time, each with `THREADS`, so that the derivative's run beside the main flow's.
 
 The project needs the installed tools named in `tools/README.rst`, which gives their versions and the step
@@ -92,7 +93,8 @@ sign-off, and only its `SIGNOFF PASS` signs the block off.
 Each stage reruns only when the content of its inputs changes. `make signoff` builds release 1.0 in the
 build folder and runs its whole sign-off and own checks (scan shift, four-state, Vt mix, utilization, rule
 and clock figures, clock figures at each corner, the LEF track check). It then builds and checks each later
-release, and fails if any step fails. `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS`
+release, and fails if any step fails. It fails today on release 3.1's sign-off goal and clock
+check (see the open items). `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS`
 sets the sign-off command's jobs apart from the layout's pinned `THREADS`.
 
 | folder | contents |
@@ -116,6 +118,9 @@ sets the sign-off command's jobs apart from the layout's pinned `THREADS`.
 
 Each item is stated in full, with its runs, under its release in [Releases](doc/releases.rst).
 
+- Release 3.1 is not signed off. Its sign-off fails the goal of at most 73 rerouted nets (74), 7 of 18
+  clock figure lines differ from release 3.0's by up to 0.2 ps, bit 54's output arc grows by 63 ps at SS, and
+  no clean release run has been made (R30).
 - The memories have no layout in the kit and typical-only timing views, so their paths, power and drop are
   estimates, and LVS took them as black boxes.
 - Hold at FF is met by 3.3 ps at a memory pin in releases 1.0 and 1.1. The memory-input margins of releases

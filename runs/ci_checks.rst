@@ -328,3 +328,9 @@ The derivative's scripts were seen to fail on these inputs (the derivative's cop
      - the routed DEF without the 15 groups that stand in the channels, split over two rows
      - 1
      - ``FAULT a logic cell lies 128.7 um from the nearest group``
+
+With release 3.1, ``make ci`` also runs ``r31_check``: the copy's model tests, the case comparison with
+release 3.0's cases and its tests (``eco/tests``, which include the comparison's failure on its planted input,
+``tests/cases/r31_compare_planted.patch``), and sign-off's ``lock``, ``design`` and ``bench``. A whole CI run on
+a fresh clone of commit dac311b, with an empty home folder, passed (exit 0) in 6 minutes 15 seconds of wall
+time.

@@ -119,9 +119,10 @@ module config_sync
   assign load_now = request_seen && !load_acknowledge && !ring_resetting_seen && (pixel_reload_wanted || frame_start);
   assign accept_enable = !pixel_reload_wanted;
 
+  // a pixel reset keeps an acknowledge whose request is still seen, so that no request is served twice
   always_ff @(posedge clk) begin
     if (reset) begin
-      load_acknowledge <= 1'b0;
+      load_acknowledge <= load_acknowledge && request_seen;
       pixel_reload_wanted <= 1'b1;
     end else if (load_now) begin
       load_acknowledge <= 1'b1;
@@ -155,9 +156,10 @@ module config_sync
 
   assign status_capture = status_request_seen && !status_acknowledge && !ring_resetting_seen;
 
+  // the status acknowledge, like the load's, is kept through a pixel reset while its request is seen
   always_ff @(posedge clk) begin
     if (reset) begin
-      status_acknowledge <= 1'b0;
+      status_acknowledge <= status_acknowledge && status_request_seen;
     end else if (status_capture) begin
       status_acknowledge <= 1'b1;
     end else if (!status_request_seen) begin
@@ -165,15 +167,16 @@ module config_sync
     end
   end
 
-  // held without reset, because the ring copies it only on an acknowledge that follows a capture
+  // held without reset, because the ring copies it only on an acknowledge that follows a capture. it also holds
+  // through a pixel reset
   always_ff @(posedge clk) begin
-    if (status_capture) begin
+    if (status_capture && !reset) begin
       status_held <= {abandon_count, error_count, frame_count};
     end
   end
 
-  // status_held is copied without a synchronizer. a capture follows a rising request by about three pixel cycles,
-  // and the copy comes at least two ring cycles after that rise, so the held value has long settled
+  // status_held is copied without a synchronizer. it changes only at a capture, where the acknowledge rises, and the
+  // acknowledge falls only after the ring has copied it and lowered the request
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       status_frames <= '0;
@@ -186,7 +189,13 @@ module config_sync
     end
   end
 
-  // the bank that the pixel domain samples holds from the request until the acknowledge has been seen
-  assert property (@(posedge ring_clk) disable iff (ring_reset !== 1'b0) $past(load_busy) && load_busy |-> $stable(ring_config));
+  // status copy stable until taken
+  assert property (@(posedge clk) disable iff (ring_reset !== 1'b0)
+    status_request && (status_acknowledge || status_acknowledge_seen) |=> $stable(status_held));
+
+  // the pixel domain can sample the bank only while it sees the load request, which ends at most three pixel cycles
+  // after the request falls. a ring reset clears the request and the bank a ring cycle later, outside this window
+  assert property (@(posedge ring_clk) disable iff (ring_reset !== 1'b0)
+    load_request || $past(load_request) |-> $stable(ring_config));
 
 endmodule

@@ -107,11 +107,11 @@ reason = "load and status handshake levels, each bit through its own two-flop sy
 scheme = "qualified"
 from = ["ring.control", "ring.fuse_tolerance", "ring.negative0", "ring.negative1", "ring.positive0", "ring.positive1", "ring.reference0", "ring.reference1", "ring.weight_gap", "ring.weight_spatial", "ring.weight_strength", "ring.weight_temporal"]
 to = ["crossing.shadow_config"]
-reason = "held data: the ring registers refuse writes from the load request until its acknowledge has been seen, and the shadow copy loads only while the synchronized request is high"
+reason = "held data: the ring registers refuse writes from the load request until its acknowledge has been seen, a ring reset clears them a ring cycle after it clears the request, and the shadow copy loads only while the synchronized request is high"
 
 # the held status register is copied into the ring domain only on the synchronized acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["crossing.status_held"]
 to = ["crossing.status_abandoned", "crossing.status_errors", "crossing.status_frames"]
-reason = "held data: status_held changes only at a capture before the acknowledge rises, and the ring copies it only after the synchronized acknowledge"
+reason = "held data: status_held changes only at a capture, outside a pixel reset and while the acknowledge is low. The acknowledge is kept through a pixel reset while its request is seen, and falls only after the ring has copied status_held on the synchronized acknowledge and lowered the request"

@@ -164,9 +164,10 @@ window-row is 32 beats with equal tags, and a frame is rows 0 to 1023 with
 window 0 before window 1 in each row. Idle cycles are allowed anywhere. The
 frame rules, including which beats start, abort and complete a frame, are
 those of the block specification (Pixel input and frame rules). In short, a
-beat of row 0, window 0 with tags different from the previous valid beat
-starts a frame, any departure from the order aborts the frame and counts an
-error, and the frame tag is not checked across frames.
+beat of row 0, window 0 starts a frame when its tags differ from those of the
+previous valid beat or when it is the first valid beat after the pixel reset,
+any departure from the order aborts the frame and counts an error, and the
+frame tag is not checked across frames.
 
 Output stream
 -------------
@@ -211,10 +212,17 @@ One beat is sent per profile point, rows 1023 down to 0.
      - 1 on row 0, or on the last beat of an abandoned profile
 
 A beat that is offered keeps every bit of ``m_axis_tdata``, ``m_axis_tuser``
-and ``m_axis_tlast`` until it is accepted. A profile that ends with
-``m_axis_tlast`` on a row other than 0 was abandoned because the output fell
-two frames behind. A profile that stops without ``m_axis_tlast`` was cut by a
-pixel reset and must be discarded by the receiver.
+and ``m_axis_tlast`` until it is accepted.
+
+The backtrack of a frame starts at most 113 ``clk`` cycles after the frame's
+last pixel, and the output reads at most four rows ahead of the offered beat.
+When the backtrack of a frame starts before the output has read every row of
+the profile held in the same history half, that profile is abandoned. If a
+beat of it has been offered, it ends with ``m_axis_tlast`` on a row other than
+0 and is counted in ABANDONED. A profile of which no beat has been offered
+when the backtrack of a frame into its history half starts is dropped whole
+and counted in ABANDONED. A profile that stops without ``m_axis_tlast`` was cut
+by a pixel reset and must be discarded by the receiver.
 
 Register ring
 -------------
@@ -324,7 +332,7 @@ executed or forwarded.
      - COMMIT
      - WO
      -
-     - any write requests a load of the configuration
+     - any write requests a load of the configuration, reads 0
    * - 0x18
      - STATUS
      - RO
@@ -349,12 +357,23 @@ executed or forwarded.
 Unused bits read 0. Unmapped addresses read 0 and ignore writes. A write to a
 read-only register is ignored and not refused. Every write, to any address,
 is refused while a load is busy (STATUS[0]), and a write to COMMIT is also
-refused while the pixel domain awaits its reload (STATUS[1]). The register
-values take effect in the pixel domain only at a commit or at the reload
-after a pixel reset, at the first beat of the next accepted frame. FRAMES,
-ERRORS and ABANDONED are copies of the pixel domain's counters, refreshed
-continually through the status handshake, so they follow the counters with a
-delay of a few ring cycles.
+refused while the pixel domain awaits its reload (STATUS[1]).
+
+The register values take effect in the pixel domain only at a commit or at
+the reload after a pixel reset. A COMMIT is executed at the ``ring_clk`` edge
+that samples the idle cycle after its packet. When it is not refused, a frame
+whose first beat comes at least 2 ``clk`` cycles after that edge runs with the
+new configuration (or a later one), and a frame that starts before that edge
+runs with the old one. A ring reset in between loses the commit. The load is
+at the first beat of the frame that takes a commit, or at the reload, and
+STATUS[0] falls at most 6 ``ring_clk`` cycles after the load unless a ring
+reset comes between.
+
+FRAMES, ERRORS and ABANDONED are copies of the pixel domain's counters, taken
+continually through the status handshake. They read a value that the counter
+held at most 9 ``ring_clk`` cycles before the read is executed. During a pixel
+reset they keep the last value copied before it, and after a ring reset they
+read 0 until the first copy.
 
 Resets
 ------
@@ -367,7 +386,9 @@ At power-up both resets must be low, and ``rst_n`` must stay low until
 ring domain has been reset, the handshake signals it sends to the pixel
 domain are undefined, and a pixel domain leaving reset earlier could take an
 undefined load request as real and load unreset ring registers. After
-power-up either reset may be applied alone at any time.
+power-up either reset may be applied alone at any time. A reset that is low at
+one rising edge of its clock resets its domain in full. There is no minimum
+length.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -381,28 +402,38 @@ power-up either reset may be applied alone at any time.
      - unaffected, frames keep the configuration in use
    * - ``m_axis_*``
      - ``m_axis_tvalid`` low, the profile being sent is cut without
-       ``m_axis_tlast``, and the next two complete frames have the temporal
-       cost off
+       ``m_axis_tlast``, profiles not yet begun are lost, and the next two
+       complete frames have the temporal cost off
      - unaffected
    * - ``ring_in_*``, ``ring_out_*``
-     - packets are answered, writes are refused from the reload request until
-       its acknowledge, and a commit is refused while the reload is awaited
+     - packets are answered, a load that the pixel domain has acknowledged
+       finishes its handshake and is not repeated, writes are refused from the
+       reload request until its acknowledge has fallen, and a commit is
+       refused while the reload is awaited
      - nothing is accepted or forwarded, ``ring_out_valid`` is low, the
        registers return to their reset values, and a pending commit is lost
    * - registers and counters
-     - FRAMES, ERRORS and ABANDONED restart from 0, and STATUS[1] is set until
-       the reload completes
+     - FRAMES, ERRORS and ABANDONED keep their last copy through the reset and
+       then restart from 0, and STATUS[1] is set until the reload completes
      - the configuration in use stays until the next commit
 
-The first cycle after each reset:
+The first cycles after each reset:
 
-* Pixel domain: a beat in the first cycle after ``rst_n`` rises is dropped,
-  because the synchronized reset is still asserted, and beats are dropped
-  until the reload completes. A frame that starts in that time is dropped
-  whole, and the next frame start after the reload is accepted.
-* Ring domain: a packet that starts in the first cycle after ``ring_rst_n``
-  rises is ignored, because the node has not yet seen ``ring_in_valid`` low.
-  The next packet after an idle cycle is answered.
+* Pixel domain: beats in the first two cycles after ``rst_n`` rises are
+  dropped, because the synchronized reset is still asserted, and beats are
+  dropped until the reload completes. A beat in the cycle in which the reload
+  completes can start a frame. That is the third cycle after ``rst_n`` rises
+  when the load request is already synchronized. A frame that starts before
+  the reload completes is dropped whole, and the next frame start after it is
+  accepted. The reload completes at most 8 ``ring_clk`` cycles after
+  ``rst_n`` falls or 4 ``clk`` cycles after it rises, whichever is later. If a
+  ring reset comes between, it completes at most 10 ``ring_clk`` cycles after
+  ``ring_rst_n`` rises, or 4 ``clk`` cycles after ``rst_n`` rises if that is
+  later.
+* Ring domain: a packet that starts in one of the first three cycles after
+  ``ring_rst_n`` rises is ignored, because the node joins the ring only at an
+  idle cycle seen after its synchronized reset has ended. The next packet
+  after an idle cycle is answered.
 
 Contended resources
 -------------------
@@ -444,7 +475,7 @@ Where two requests can meet on one resource the outcome is fixed as follows.
      - beat in the first cycles after the pixel reset
      - dropped until the reload completes
    * - ring input
-     - packet starting in the first cycle after the ring reset
+     - packet starting in the first three cycles after the ring reset
      - ignored
 
 The order of a ring packet and a pixel-domain event (a commit against a frame

@@ -213,11 +213,11 @@ beats accepted of the current window-row. On each valid beat:
 2. In a frame with n = 32, a beat tagged with the successor is accepted as
    beat 0 of the next window-row. The successor of (F, r, 0) is (F, r, 1),
    and of (F, r, 1) is (F, r + 1, 0) for r < 1023.
-3. A beat of row 0, window 0 whose tags differ from those of the previous
-   valid beat, or the first valid beat after the pixel reset, is a frame
-   start. A frame that is running is aborted first. The new frame starts only
-   when the configuration reload after a pixel reset has completed, and
-   otherwise the beat is dropped and the checker stays IDLE.
+3. A beat of row 0, window 0 is a frame start when its tags differ from those
+   of the previous valid beat, or when it is the first valid beat after the
+   pixel reset. A frame that is running is aborted first. The new frame
+   starts only when the configuration reload after a pixel reset has
+   completed, and otherwise the beat is dropped and the checker stays IDLE.
 4. Any other beat in a frame aborts it and is dropped: a window-row that ends
    before 32 beats, a 33rd beat, a skipped or repeated row, a window out of
    order, or a frame tag that changes other than at row 0, window 0.
@@ -294,6 +294,11 @@ Group state ``open`` is 0 at sample 0. For n = 0 to 255:
     added to the sum, and the count is incremented
   * strength = max(strength, d[n])
   * if d[n] < -NT, the group closes at c = n with width c - s + 1
+
+Unlike the pseudo-code of the reference thesis (section 3.3, Zero-crossing
+algorithm), a sample of exactly 0 counts as the left end of a crossing. In
+exact arithmetic, a peak centred on a sample gives d = 0 there and would
+otherwise have no crossing.
 
 A sample that opens a group cannot close it, so every closed group has at
 least one crossing. A group still open after sample 255 is discarded. The
@@ -383,13 +388,13 @@ parity 1. A write has priority over a backtrack read, which then waits one
 cycle. An assertion in ``candidate_store`` fires when a write hits an entry
 that the running backtrack has not read yet.
 
-The mirrored addressing gives this margin for back-to-back frames. The
-backtrack of frame N starts about 100 cycles after its last pixel and reads
-(r, w) about 100 + 2 (1023 - r) + w cycles after it. Frame N+1 writes
-(1023 - r, 1 - w), the entry with the same address, when point 1023 - r is
-final, about 131 + 64 (1023 - r) cycles after the same moment. The first
-conflict, (1023, 1) against (0, 0), has about 31 cycles of margin, and the
-margin grows by 62 cycles per row, so write stalls of the backtrack (at most 64)
+The mirrored addressing gives this margin for back-to-back frames. Counted
+from the last pixel of frame N, its backtrack reads (r, w) about
+115 + 2 (1023 - r) + w cycles later. Frame N+1 writes (1023 - r, 1 - w), the
+entry with the same address, when point 1023 - r is final, about
+145 + 64 (1023 - r) cycles after the same moment. The first conflict,
+(1023, 1) against (0, 0), has about 30 cycles of margin, and the margin grows
+by 62 cycles per row, so write stalls of the backtrack (at most 64)
 never use it up. A later or aborted next frame only adds margin, because an
 aborted frame does not change the parity.
 
@@ -498,12 +503,17 @@ once offered keeps every bit of ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` until it is accepted. The output keeps the next row's beat
 prefetched.
 
-When the backtrack of a frame starts while the output is still sending the
-profile held in the same history half, that profile is abandoned. The offered
-beat stays unchanged, and after it is accepted the prefetched beat is sent
-with ``m_axis_tlast`` = 1 and the profile ends. ABANDONED counts it (8 bits,
+The backtrack of a frame starts at most 113 ``clk`` cycles after the frame's
+last pixel. When it starts before the output has read every row of the
+profile held in the same history half, that profile is abandoned. The output
+reads at most four rows ahead of the offered beat. The offered beat stays
+unchanged, and after it is accepted the prefetched beat is sent with
+``m_axis_tlast`` = 1 and the profile ends. ABANDONED counts it (8 bits,
 saturating). A ``m_axis_tlast`` on a row other than 0 marks such a short
 profile, for example on row 1022 when the first beat had not been accepted.
+
+A profile of which no beat has been offered when the backtrack of a frame into
+its history half starts is dropped whole and counted in ABANDONED.
 
 Configuration
 -------------
@@ -537,16 +547,20 @@ reload.
 The pixel domain loads when the synchronized request is high, its acknowledge
 is low and the ring is not resetting, at once if ``reload_wanted`` is set and
 otherwise at a frame start. It then raises the acknowledge and clears
-``reload_wanted``. The acknowledge falls when the synchronized request is low,
-and on a pixel reset. Frames are accepted only with ``reload_wanted`` low. The
-shadow copy resets to the register reset values.
+``reload_wanted``. The acknowledge falls only when the synchronized request is
+low. A pixel reset keeps an acknowledge whose synchronized request is still
+seen, so that no request is served twice. Frames are accepted only with
+``reload_wanted`` low. The shadow copy resets to the register reset values.
 
 The status counters (FRAMES, ERRORS, ABANDONED) cross the other way. The ring
 raises ``status_request`` repeatedly, the pixel domain copies its counters
-into a held register (not reset) when it sees the request with its own
-acknowledge low and then raises ``status_acknowledge``, and the ring copies
-the held register when the acknowledge arrives and lowers the request. The
-same level rules and reset realignment apply.
+into a held register when it sees the request with its own acknowledge low
+and then raises ``status_acknowledge``, and the ring copies the held register
+when the acknowledge arrives and lowers the request. The same level rules
+apply, and a pixel reset keeps the status acknowledge as it keeps the load
+acknowledge. The held register is not reset and changes only at a capture,
+which is never made during a pixel reset, so it holds through the reset and
+is stable from the acknowledge's rise until the ring has copied it.
 
 Rules settled for resets and errors
 -----------------------------------

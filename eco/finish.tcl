@@ -36,7 +36,7 @@ proc extract {rules spef} {
 proc print_slacks {when} {
   set slacks [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] \
     [sta::worst_slack -min -scene fast]]
-  set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set misses [limit_misses]
   puts [format "eco: %s: setup SS %.2f ps, hold SS %.2f ps, hold FF %.2f ps; %d slew and %d capacitance misses" \
     $when {*}$slacks {*}$misses]
   return [concat $slacks $misses]

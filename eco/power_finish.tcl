@@ -47,7 +47,7 @@ proc figures {when} {
     [sta::worst_slack -max -scene fast])}]
   set hold_slow [sta::worst_slack -min -scene slow]
   lassign [hold_figures] memory memory_pin other
-  set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set misses [limit_misses]
   puts [format "power: %s: memory inputs' hold at FF %.2f ps (%s), other ends %.2f ps; %d slew and %d capacitance\
     misses" $when $memory $memory_pin $other {*}$misses]
   return [list $setup $hold_slow $memory $other {*}$misses]

@@ -181,7 +181,7 @@ proc settle {when} {
   for {set round 1} {$round <= 40} {incr round} {
     set setup [setup_misses]
     set hold [hold_misses]
-    set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set limits [limit_misses]
     set count [expr {[give_back_setup $setup] + [give_back_hold $hold]}]
     if {$limits ne {0 0}} {
       incr count [give_back_drivers [limit_drivers]]

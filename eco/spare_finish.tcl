@@ -45,7 +45,7 @@ set slacks [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -sce
   [sta::worst_slack -min -scene fast] [sta::worst_slack -max -scene fast]]
 lassign $slacks setup_slow hold_slow hold_fast setup_fast
 puts [format "eco: setup SS %.2f ps, FF %.2f ps; hold SS %.2f ps, FF %.2f ps; %d slew and %d capacitance misses" \
-  $setup_slow $setup_fast $hold_slow $hold_fast [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  $setup_slow $setup_fast $hold_slow $hold_fast {*}[limit_misses]]
 if {"typical" in $corners} {
   puts [format "eco: setup TT %.2f ps; hold TT %.2f ps" [sta::worst_slack -max -scene typical] \
     [sta::worst_slack -min -scene typical]]

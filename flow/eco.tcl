@@ -37,9 +37,6 @@ proc slacks {} {
   return [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] \
     [sta::worst_slack -min -scene fast]]
 }
-proc limit_misses {} {
-  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
 proc print_slacks {when values misses} {
   lassign $values setup hold_slow hold_fast
   lassign $misses slews capacitances

@@ -122,6 +122,15 @@ proc read_libraries {} {
   }
 }
 
+# slew and capacitance misses, counted with scan_en free: it is held constant in both modes, which hides the
+# slew of its tree from timing, while sign-off checks that tree's limits all the same
+proc limit_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
+
 # the cells that no step may use
 proc apply_dont_use {} {
   set_dont_use $::dont_use_cells

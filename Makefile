@@ -77,7 +77,7 @@ $(eval $(call layout_stage,place_timing,$(call stage_file,place,odb),$(call stag
 
 $(BUILD)/floorplan/inputs.sha256: $(PIN_SOURCE_DEF)
 $(BUILD)/global_place_first/inputs.sha256: flow/spares.tcl
-$(PLACED_DEF): $(call stage_file,place,odb)
+$(PLACED_DEF): $(call stage_file,place,odb) ;
 
 # checks
 test:
@@ -120,7 +120,7 @@ include eco/release_3_1_layout.mk
 # the whole sign-off from the build folder: layout to GDS, the views, the sign-off command and the project's
 # own checks; every step runs, and the target fails at the end if any of them failed. Release 1.0's layout,
 # the 1 GHz grade's, which takes release 1.0's pins once it is placed, and the derivative's are built side by
-# side; release 3.1's change is made on the derivative's after its sign-off.
+# side. Release 3.1's copy is only tested here; make r31_release makes and signs off its change.
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -150,8 +150,16 @@ signoff:
 	for step in k4_test k4_gds k4_views k4_layout_checks k4_equiv k4_signoff k4_memory_hold k4_timing; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory r31_check || failed="$$failed r31_check"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# release 3.1, not yet released: its change is made on the derivative's layout and signed off apart
+.PHONY: r31_release
+r31_release:
+	@failed=""; \
 	for step in r31_test r31_gds r31_views r31_layout_checks r31_equiv r31_signoff r31_memory_hold r31_timing; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make r31_release: failed:$$failed"; exit 1; fi; \
+	echo "make r31_release: every step passed"

@@ -21,11 +21,11 @@ $(eval $(call layout_stage,eco,$(call stage_file,route_detail,odb),$(call stage_
 $(BUILD)/eco/inputs.sha256: $(ECO_REPAIR)
 $(eval $(call layout_stage,finish,$(call stage_file,eco,odb),$(call stage_file,finish,odb)))
 
-$(call stage_file,cts,def): $(call stage_file,cts,odb)
-$(call stage_file,route_global,def): $(call stage_file,route_global,odb)
-$(call stage_file,route_detail,def): $(call stage_file,route_detail,odb)
-$(call stage_file,eco,def): $(call stage_file,eco,odb)
-$(FINAL_DEF): $(call stage_file,finish,odb)
+$(call stage_file,cts,def): $(call stage_file,cts,odb) ;
+$(call stage_file,route_global,def): $(call stage_file,route_global,odb) ;
+$(call stage_file,route_detail,def): $(call stage_file,route_detail,odb) ;
+$(call stage_file,eco,def): $(call stage_file,eco,odb) ;
+$(FINAL_DEF): $(call stage_file,finish,odb) ;
 
 # merged layout; the memories have no layout of their own and stay empty cells
 $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py

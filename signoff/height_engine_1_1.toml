@@ -49,14 +49,14 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 [frozen]
 start = "$build/finish/height_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["stream.queue_conflict*", "_39973_"]
-reason = "the four new queue_conflict flip-flops are new sinks of the clk tree, hung on existing leaf nets; _39973_ is the AND gate that fed m_axis_tdata[55] its constant 0 in release 1.0, left without a load by the new cone and swept"
+except = ["stream.queue_conflict*", "_39899_"]
+reason = "the four new queue_conflict flip-flops are new sinks of the clk tree, hung on existing leaf nets; _39899_ is the AND gate that fed m_axis_tdata[55] its constant 0 in release 1.0, left without a load by the new cone and swept"
 
-# Goals from the planned cone, before layout: 112 gates and 4 flip-flops, and 235 nets to route (the cone's
+# Goals from the planned cone, before layout: 113 gates and 4 flip-flops, and 235 nets to route (the cone's
 # own nets and the release's nets that gain or lose a pin), with 10% for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 116
+max = 117
 
 [[goal]]
 figure = "cells_moved"

@@ -66,6 +66,7 @@
       "+test=reset_pixel_odd",
       "+test=reset_pixel_even",
       "+test=reset_ring",
+      "+test=crossing",
       "+test=malformed",
       "+test=backpressure",
       "+test=commits",

@@ -629,6 +629,18 @@ worked by hand.
      - 4
      - ring reset inside a write packet while frames run, after one and two
        commits
+   * - crossing
+     - 1.01
+     - pixel resets of 1 to 3 cycles rising 30 to 70 cycles after the first
+       beat of a frame that loads a commit, and 20 to 120 cycles after the end
+       of an 80-cycle reset, in one-cycle steps, each followed after 3,600
+       cycles by STATUS 0 and an accepted write; a write refused while a
+       commit waits for its frame start; pixel resets at 16 delays after a
+       ring reset, so in every phase of the status handshake, with the frame
+       or error count non-zero; ring resets of one and two cycles after a
+       register write; a register write and a COMMIT completing in the first
+       ring cycle of a reload, the write accepted and shown by a frame, the
+       COMMIT refused
    * - malformed
      - 6.32
      - short and long window-rows, a short window-row at row 0 straight after

@@ -8,6 +8,7 @@ cycle timing inside the margins below are refused rather than guessed.
 """
 
 import argparse
+import json
 import math
 from dataclasses import replace
 from pathlib import Path
@@ -29,6 +30,17 @@ RING_SETTLED = 3000
 RELOAD_EARLIEST = 24
 RELOAD_LATEST = 600
 HOLD_CYCLES = 2 * FRAME_CYCLES + 20000
+
+# exact bench timing. After a ring_wait that waits for a ring command, the pixel side stands just after a
+# ring-clock edge, and frames, beats and idle cycles move it by whole pixel cycles. A ring write queued there, r
+# cycles past a multiple of RING_CYCLE, and followed only by idle cycles up to a pixel reset, completes in the one
+# ring cycle in which the reload is wanted and no load is busy when the idle count lies in RELOAD_WRITE_IDLE less
+# r. The bounds follow from the reset's two synchronizer stages, the reload flag's two stages into the ring domain
+# and the packet's three bytes, and were seen in simulation at both pixel clock periods of the releases.
+DESIGN = json.loads((Path(__file__).resolve().parents[1] / "design.json").read_text())
+CLOCK_PERIODS = {clock["port"]: clock["period_ns"] for clock in DESIGN["clocks"]}
+RING_CYCLE = round(CLOCK_PERIODS["ring_clk"] / CLOCK_PERIODS["clk"])
+RELOAD_WRITE_IDLE = {16: (37, 52), 20: (46, 65)}[RING_CYCLE]
 
 
 class RaceError(Exception):
@@ -405,9 +417,44 @@ class Run:
         self.completed_since_reset = []
         self.queued_with_frame = []
         self.pending_hold = None
+        self.aligned = None
+        self.ring_fresh = False
+        self.ring_since_alignment = 0
+        self.reload_write = None
 
     def emit(self, line):
         self.lines.append(line)
+        self.follow_bench(line.split())
+
+    def follow_bench(self, words):
+        """Pixel cycles since the bench last stood at a known phase of the ring clock, where it is exact."""
+        command = words[0]
+        if command in ("ready", "ready_hold", "expect_cut", "end"):
+            return
+        if command.startswith("ring_") and command != "ring_wait":
+            if command in ("ring_write", "ring_write_refused") and self.aligned is not None \
+                    and self.ring_since_alignment == 0:
+                self.reload_write = {"queued": self.aligned, "idle": 0}
+            else:
+                self.reload_write = None
+            self.ring_since_alignment += 1
+            self.ring_fresh = True
+            return
+        if command == "idle" and self.reload_write is not None:
+            self.reload_write["idle"] += int(words[1])
+        elif command != "idle":
+            self.reload_write = None
+        if command == "ring_wait":
+            self.aligned = 0 if self.ring_fresh else None
+            self.ring_since_alignment = 0
+        elif self.aligned is not None and command in ("idle", "beats"):
+            self.aligned += int(words[-1] if command == "idle" else words[3])
+        elif self.aligned is not None and command == "frame":
+            options = dict(zip(words[3::2], (int(word) for word in words[4::2])))
+            self.aligned += options.get("rows", model.ROWS) * ROW_CYCLES - options.get("skip", 0) * ROW_CYCLES // 2
+        else:
+            self.aligned = None
+        self.ring_fresh = False
 
     # time and configuration
 
@@ -540,6 +587,13 @@ class Run:
         # a packet that starts in the first cycle after the reset is ignored
         self.emit("ring_send 00 00 00")
         self.emit("ring_expect_none 16")
+
+    def ring_reset(self, cycles):
+        self.ring_wait(silent=True)
+        if self.busy() or self.time - self.last_load < RING_SETTLED:
+            raise RaceError(f"{self.name}: ring reset during a load handshake")
+        self.emit(f"ring_reset {cycles}")
+        self.registers = dict(model.REGISTER_RESET)
 
     def ring_reset_burst(self, cycles, length):
         self.ring_wait(silent=True)
@@ -760,7 +814,29 @@ class Run:
         self.land_ring(until=self.time + cycles - RING_SETTLED)
         self.advance(cycles)
 
+    def land_reload_write(self):
+        """A write timed to complete in the first ring cycle of the reload. A register write is accepted and the
+        reload takes it, and a COMMIT is refused."""
+        timed = self.reload_write
+        if timed is None or len(self.inflight) != 1 or self.inflight[0][1][0] != "write":
+            return
+        _, address, value, expect = self.inflight[0][1]
+        first, last = (bound - timed["queued"] % RING_CYCLE for bound in RELOAD_WRITE_IDLE)
+        if not first <= timed["idle"] <= last:
+            return
+        if self.busy() or self.time - self.last_load < RING_SETTLED:
+            raise RaceError(f"{self.name}: the write timed into the reload meets another load")
+        if address == 0x17:
+            if expect != "refused":
+                raise RaceError(f"{self.name}: a COMMIT timed into the reload is refused")
+        elif address in model.REGISTER_MASK and expect == "accepted":
+            self.registers[address] = value & model.REGISTER_MASK[address]
+        else:
+            raise RaceError(f"{self.name}: the write timed into the reload must be an accepted register write")
+        self.inflight = []
+
     def pixel_reset(self, cycles):
+        self.land_reload_write()
         self.check_inflight_before("a pixel reset")
         cut = []
         for profile in self.profiles:
@@ -923,6 +999,111 @@ def run_reset_ring(patterns):
     run.wait_output()
     run.idle(1000)
     run.ring_read(0x1B)
+    run.ring_wait()
+    run.end()
+    return run
+
+
+# pixel resets in the handshakes between the domains. A reset's rise is swept through the acknowledge of a commit
+# loaded by a frame's first beat and through that of the reload after a first reset, in one-cycle steps, and its
+# length runs through 1 to 3 cycles. A pixel reset at each delay after a ring reset meets every phase of the
+# status handshake, which restarts at the ring reset.
+CROSSING_COMMIT_RISES = range(30, 71)
+CROSSING_RELOAD_RISES = range(20, 121)
+CROSSING_FIRST_RESET = 80
+CROSSING_STATUS_DELAYS = range(0, 128, 8)
+
+# idle cycles from a ring write queued at a ring-clock edge to a pixel reset, in the window at both clock periods
+CROSSING_RELOAD_WRITE = 49
+
+
+def crossing_bank_resets(run):
+    # a ring reset of one or two cycles clears a bank written just before
+    for cycles in (1, 2):
+        run.ring_write(0x15, 0x10)
+        run.ring_wait()
+        run.ring_reset(cycles)
+        run.ring_read(0x15)
+
+
+def crossing_reload_commit(run):
+    run.ring_read(0x18)
+    run.ring_wait()
+    run.ring_write(0x17, 0x01, expect="refused")
+    run.idle(CROSSING_RELOAD_WRITE)
+    run.pixel_reset(20)
+    if run.inflight or run.commit_pending:
+        raise RuntimeError("crossing: the COMMIT is not timed into the reload")
+    run.idle(RELOAD_LATEST + RING_SETTLED)
+    run.ring_read(0x18)
+
+
+def crossing_reload_write(run, frame_index, tag):
+    run.ring_read(0x04)
+    run.ring_wait()
+    before = model.config_from_registers(run.registers)
+    run.ring_write(0x04, 0x30)
+    run.idle(CROSSING_RELOAD_WRITE)
+    run.pixel_reset(20)
+    if run.registers[0x04] != 0x30:
+        raise RuntimeError("crossing: the write is not timed into the reload")
+    run.idle(1000)
+    run.frame(frame_index, tag)
+    if run.profiles[-1].beats == model.process_frame(run.frames[frame_index], before, tag).beats:
+        raise RuntimeError("crossing: the frame does not show the written reference")
+    run.wait_output()
+
+
+def crossing_status_resets(run):
+    # the first reset also clears a frame count, the others only the error count of a cut frame start
+    for index, delay in enumerate(CROSSING_STATUS_DELAYS):
+        run.beats(0, 0, 10, 2 * index % 16)
+        run.beats(0, 0, 10, (2 * index + 1) % 16)
+        run.ring_reset(3)
+        run.ring_wait()
+        if delay:
+            run.idle(delay)
+        run.pixel_reset(1)
+        run.idle(RELOAD_LATEST + RING_SETTLED)
+
+
+def crossing_commit_resets(run):
+    for rise in CROSSING_COMMIT_RISES:
+        length = 1 + rise % 3
+        run.ring_write(0x15, rise)
+        run.ring_commit()
+        run.ring_write(0x15, 0xFF - rise, expect="refused")
+        run.ring_wait()
+        run.beats(0, 0, 1, rise % 16)
+        run.idle(rise - length)
+        run.pixel_reset(length)
+        run.idle(RELOAD_LATEST + RING_SETTLED)
+        run.ring_read(0x18)
+
+
+def crossing_reload_resets(run):
+    for rise in CROSSING_RELOAD_RISES:
+        length = 1 + rise % 3
+        run.ring_write(0x15, rise)
+        run.ring_wait()
+        run.pixel_reset(CROSSING_FIRST_RESET)
+        run.idle(rise - length)
+        run.pixel_reset(length)
+        run.idle(RELOAD_LATEST + RING_SETTLED)
+        run.ring_read(0x18)
+
+
+def run_crossing(patterns):
+    # the workload's scene, so no pattern is added to the rows file
+    run = Run("crossing", patterns, [scene_workload(patterns, 0)])
+    start(run)
+    crossing_bank_resets(run)
+    crossing_reload_commit(run)
+    crossing_reload_write(run, 0, 1)
+    crossing_status_resets(run)
+    crossing_commit_resets(run)
+    crossing_reload_resets(run)
+    run.ring_write(0x15, model.REGISTER_RESET[0x15])
     run.ring_wait()
     run.end()
     return run
@@ -1138,7 +1319,7 @@ def main():
     directory.mkdir(parents=True, exist_ok=True)
 
     patterns = Patterns()
-    runs = [build(patterns) for build in RUNS]
+    runs = [build(patterns) for build in RUNS + (run_crossing,)]
     patterns.write(directory / "rows.hex")
     for run in runs:
         run.write(directory)

@@ -69,3 +69,12 @@ scheme = "qualified"
 from = ["crossing.status_held"]
 to = ["crossing.status_abandoned", "crossing.status_errors", "crossing.status_frames"]
 reason = "held data: status_held changes only at a capture, outside a pixel reset and while the acknowledge is low. The acknowledge is kept through a pixel reset while its request is seen, and falls only after the ring has copied status_held on the synchronized acknowledge and lowered the request"
+
+# planted faults on the register ring's refusal and bank, which the crossing run shows
+[[fault]]
+patch = "tests/cases/fault_ring_commit_reload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_bank_write_busy.patch"
+fails = "bench"

@@ -473,12 +473,13 @@ bit, ``m_axis_tlast``, ``m_axis_tuser``, the cycle of every beat, the latency an
 those of release 2.0. The change is made in metal only, on release 2.0's routed database and spare cells, so
 release 2.0's cells, places, clock tree, pins, outline and constraints stay. It is made in two parts:
 
-- ``eco/release_2_1.patch`` holds the RTL, model, case generator (with the new directed run ``temporal``),
-  model tests and bench run list of release 2.1. ``make r21_tree`` applies it to a copy of the grade's tree in
+- ``eco/release_2_1.patch`` holds the RTL, model, case generator (whose ``crossing`` run gains the frames
+  that show the flag) and model tests of release 2.1. ``make r21_tree`` applies it to a copy of the grade's tree in
   ``build/release_2_1/tree/`` and writes the copy's cases with its own generator and the copy's design
   description. ``make r21_test`` runs the copy's model tests and holds its cases to release 2.0's
-  (``scripts/compare_cases.py --no-temporal-bit 53``). Bit 53 alone may differ, only in the profiles of the
-  first two complete frames after each pixel reset, and is 1 on every beat of them.
+  (``scripts/compare_cases.py --no-temporal-bit 53 --extended crossing``). Bit 53 alone may differ, only in
+  the profiles of the first two complete frames after each pixel reset, and is 1 on every beat of them. The
+  frames that ``crossing`` gains follow its release 2.0 script, and their beats are checked as a new run's.
 - The ECO runs on release 2.0's routed database (``eco/release_2_1.mk``). ``make r21_synth`` synthesizes the
   copy, and ``make r21_cone`` finds the changed registers, cuts their cones at nets that release 2.0 already
   has and maps them onto spare gates and flip-flops (``eco/spare_cone.py``). ``make r21_layout`` makes the

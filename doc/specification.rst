@@ -760,15 +760,17 @@ release 2.0. It is made as a metal-only functional ECO on release 2.0's routed
 database, on the spare cells that release 2.0 carries, so that release 2.0's
 layout, clock tree and constraints are kept. No cell is added, removed, moved
 or resized, and only the connections of the spare cells used and the wires of
-the changed nets change, on M1 to M7. The RTL, model, case generator, model
-tests and bench run list of release 2.1 are the patch eco/release_2_1.patch,
-which make applies to a copy of release 2.0's patched tree. The copy's cases
-are written again by its own generator, and scripts/compare_cases.py holds them
-to release 2.0's: expected beats differ only in bit 53, and only in the
-profiles of the first two complete frames after each pixel reset, where bit 53
-is 1 on every beat. The new bench run ``temporal`` holds the last beat of a
-flagged profile with ready low while the next, unflagged profile is selected,
-cuts a profile with a pixel reset and abandons a flagged profile.
+the changed nets change, on M1 to M7. The RTL, model, case generator and model
+tests of release 2.1 are the patch eco/release_2_1.patch, which make applies
+to a copy of release 2.0's patched tree. The copy's cases are written again by
+its own generator, and scripts/compare_cases.py holds them to release 2.0's:
+expected beats differ only in bit 53, and only in the profiles of the first
+two complete frames after each pixel reset, where bit 53 is 1 on every beat.
+The bench run ``crossing`` gains eight frames after its own trials, which are
+compared as those of a new run. They hold the last beat of a flagged profile
+with ready low while the next, unflagged profile is selected, cut a profile
+with a pixel reset and abandon a flagged profile. The bench keeps twelve runs,
+the sign-off command's maximum, since these frames need no run of their own.
 
 The patched RTL adds four flip-flops for the flag:
 ``backtrack.profile_temporal_on``, loaded from the path-cost unit's

@@ -32,11 +32,12 @@ $(R21_DIR)/design.json: $(R21_DIR)/tree.sha256 $(R21_BASE_DIR)/design.json eco/d
 	python3 eco/design_json.py $(R21_TREE) $@
 
 # model tests of the copy, and its cases against release 2.0's: bit 53 alone may differ, and only in the
-# profiles of the first two complete frames after each pixel reset
+# profiles of the first two complete frames after each pixel reset. The crossing run gains the frames that show
+# the flag, after its own trials
 r21_test: $(R21_DIR)/design.json
 	cd $(R21_TREE) && python3 -m pytest -q tests
 	python3 scripts/compare_cases.py --before $(R21_BASE_TREE)/tests/cases --after $(R21_TREE)/tests/cases \
-	  --no-temporal-bit 53
+	  --no-temporal-bit 53 --extended crossing
 
 # the same and the copy's bench, for continuous integration; coverage, mutants and the planted faults are left
 # to the whole sign-off

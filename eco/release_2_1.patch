@@ -1,22 +1,8 @@
-diff --git a/design.json b/design.json
-index 16f2ff3..fe53f6b 100644
---- a/design.json
-+++ b/design.json
-@@ -72,7 +72,8 @@
-       "+test=corners",
-       "+test=ring",
-       "+test=conflict",
--      "+test=ranking"
-+      "+test=ranking",
-+      "+test=temporal"
-     ],
-     "timescale": "1ns/1ps"
-   },
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 2523953..6afa797 100644
+index 0a54d36..c432120 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -641,6 +641,34 @@ def scenes_ranking(patterns, config):
+@@ -653,6 +653,34 @@ def scenes_ranking(patterns, config):
      return guides, sums, lists
  
  
@@ -34,31 +20,32 @@ index 2523953..6afa797 100644
 +    return (beat.data >> 53) & 1
 +
 +
-+def check_temporal_profiles(run):
-+    sent = [profile for profile in run.profiles if not profile.cut]
-+    cut = [profile.beats[0].user & 0xF for profile in run.profiles if profile.cut]
++def check_temporal_profiles(run, first):
++    sent = [profile for profile in run.profiles[first:] if not profile.cut]
++    cut = [profile.beats[0].user & 0xF for profile in run.profiles[first:] if profile.cut]
 +    if cut != [TEMPORAL_CUT]:
-+        raise RuntimeError(f"temporal run: the pixel reset cuts the profiles of tags {cut}")
++        raise RuntimeError(f"crossing run, temporal frames: the pixel reset cuts the profiles of tags {cut}")
 +    found = [(profile.beats[0].user & 0xF, len(profile.beats), profile.abandoned,
 +              sorted({no_temporal_bit(beat) for beat in profile.beats})) for profile in sent]
 +    wanted = [(tag, beats, abandoned, [flag]) for tag, beats, abandoned, flag in TEMPORAL_PROFILES]
 +    if found != wanted:
-+        raise RuntimeError(f"temporal run: profiles {found}, not {wanted}")
++        raise RuntimeError(f"crossing run, temporal frames: profiles {found}, not {wanted}")
 +    if sent[1].hold != TEMPORAL_HOLD:
-+        raise RuntimeError("temporal run: the hold is not on the second profile")
++        raise RuntimeError("crossing run, temporal frames: the hold is not on the second profile")
 +
 +
  # frame-level interpreter of a run script
  
  class Profile:
-@@ -1473,8 +1501,47 @@ def run_ranking(patterns):
-     return run
+@@ -1375,9 +1403,47 @@ def crossing_reload_resets(run):
+         run.ring_read(0x18)
  
  
-+def run_temporal(patterns):
-+    # the workload's scenes, so no pattern is added to the rows file
-+    run = Run("temporal", patterns, [scene_workload(patterns, seed) for seed in range(4)])
-+    start(run)
++def crossing_temporal(run):
++    # the bank's reset values again for the frames
++    run.ring_commit()
++    run.ring_wait()
++    first = len(run.profiles)
 +    run.frame(0, 1)
 +    run.wait_output()
 +
@@ -89,17 +76,27 @@ index 2523953..6afa797 100644
 +    run.ring_read(0x19)
 +    run.ring_read(0x1B)
 +    run.ring_wait()
-+    run.end()
-+    check_temporal_profiles(run)
-+    return run
++    check_temporal_profiles(run, first)
 +
 +
- RUNS = (run_workload, run_reset_pixel_odd, run_reset_pixel_even, run_reset_ring, run_malformed,
--        run_backpressure, run_commits, run_corners, run_ring, run_conflict, run_ranking)
-+        run_backpressure, run_commits, run_corners, run_ring, run_conflict, run_ranking, run_temporal)
+ def run_crossing(patterns):
+-    # the workload's scene, so no pattern is added to the rows file
+-    run = Run("crossing", patterns, [scene_workload(patterns, 0)])
++    # the workload's scenes, so no pattern is added to the rows file
++    run = Run("crossing", patterns, [scene_workload(patterns, seed) for seed in range(4)])
+     start(run)
+     crossing_bank_resets(run)
+     crossing_reload_commit(run)
+@@ -1387,6 +1453,9 @@ def run_crossing(patterns):
+     crossing_reload_resets(run)
+     run.ring_write(0x15, model.REGISTER_RESET[0x15])
+     run.ring_wait()
++
++    # profiles chosen without the temporal cost, after the last reset
++    crossing_temporal(run)
+     run.end()
+     return run
  
- 
- def main():
 diff --git a/model/height_model.py b/model/height_model.py
 index 5abe32e..1ce9b37 100644
 --- a/model/height_model.py

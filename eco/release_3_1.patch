@@ -1,20 +1,11 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 6afa797..a20437e 100644
+index c432120..66b8770 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -30,6 +30,19 @@ RELOAD_EARLIEST = 24
- RELOAD_LATEST = 600
- HOLD_CYCLES = 2 * FRAME_CYCLES + 20000
+@@ -42,6 +42,10 @@ CLOCK_PERIODS = {clock["port"]: clock["period_ns"] for clock in DESIGN["clocks"]
+ RING_CYCLE = round(CLOCK_PERIODS["ring_clk"] / CLOCK_PERIODS["clk"])
+ RELOAD_WRITE_IDLE = {16: (37, 52), 20: (46, 65)}[RING_CYCLE]
  
-+# exact bench timing. After a ring_wait that waits for a ring command, the pixel side stands just after a
-+# ring-clock edge, and frames, beats and idle cycles move it by whole pixel cycles. A ring write queued there, r
-+# cycles past a multiple of RING_CYCLE, and followed only by idle cycles up to a pixel reset, completes in the one
-+# ring cycle in which the reload is wanted and no load is busy when the idle count lies in RELOAD_WRITE_IDLE less
-+# r. The bounds follow from the reset's two synchronizer stages, the reload flag's two stages into the ring domain
-+# and the packet's three bytes, and were seen in simulation.
-+RING_CYCLE = 16
-+RELOAD_WRITE_IDLE = (37, 52)
-+
 +# the last candidate of row 1023, window 1, is in the path cost's third stage this many cycles after a frame's
 +# last beat, so a one-cycle pixel reset then leaves its stage-4 valid without a reset as the only stage running
 +LAST_CANDIDATE_CYCLES = 102
@@ -22,7 +13,7 @@ index 6afa797..a20437e 100644
  
  class RaceError(Exception):
      pass
-@@ -641,6 +654,59 @@ def scenes_ranking(patterns, config):
+@@ -653,6 +657,59 @@ def scenes_ranking(patterns, config):
      return guides, sums, lists
  
  
@@ -82,76 +73,7 @@ index 6afa797..a20437e 100644
  # profiles chosen without the temporal cost: the first two complete frames after a reset
  
  TEMPORAL_HOLD = 2000
-@@ -715,9 +781,43 @@ class Run:
-         self.completed_since_reset = []
-         self.queued_with_frame = []
-         self.pending_hold = None
-+        self.aligned = None
-+        self.ring_fresh = False
-+        self.ring_since_alignment = 0
-+        self.reload_write = None
- 
-     def emit(self, line):
-         self.lines.append(line)
-+        self.follow_bench(line.split())
-+
-+    def follow_bench(self, words):
-+        """Pixel cycles since the bench last stood at a known phase of the ring clock, where it is exact."""
-+        command = words[0]
-+        if command in ("ready", "ready_hold", "expect_cut", "end"):
-+            return
-+        if command.startswith("ring_") and command != "ring_wait":
-+            if command == "ring_write" and self.aligned is not None and self.ring_since_alignment == 0:
-+                self.reload_write = {"queued": self.aligned, "idle": 0}
-+            else:
-+                self.reload_write = None
-+            self.ring_since_alignment += 1
-+            self.ring_fresh = True
-+            return
-+        if command == "idle" and self.reload_write is not None:
-+            self.reload_write["idle"] += int(words[1])
-+        elif command != "idle":
-+            self.reload_write = None
-+        if command == "ring_wait":
-+            self.aligned = 0 if self.ring_fresh else None
-+            self.ring_since_alignment = 0
-+        elif self.aligned is not None and command in ("idle", "beats"):
-+            self.aligned += int(words[-1] if command == "idle" else words[3])
-+        elif self.aligned is not None and command == "frame":
-+            options = dict(zip(words[3::2], (int(word) for word in words[4::2])))
-+            self.aligned += options.get("rows", model.ROWS) * ROW_CYCLES - options.get("skip", 0) * ROW_CYCLES // 2
-+        else:
-+            self.aligned = None
-+        self.ring_fresh = False
- 
-     # time and configuration
- 
-@@ -1070,7 +1170,24 @@ class Run:
-         self.land_ring(until=self.time + cycles - RING_SETTLED)
-         self.advance(cycles)
- 
-+    def land_reload_write(self):
-+        """A write timed to complete in the first ring cycle of the reload, which must accept it."""
-+        timed = self.reload_write
-+        if timed is None or len(self.inflight) != 1 or self.inflight[0][1][0] != "write":
-+            return
-+        _, address, value, expect = self.inflight[0][1]
-+        first, last = (bound - timed["queued"] % RING_CYCLE for bound in RELOAD_WRITE_IDLE)
-+        if not first <= timed["idle"] <= last:
-+            return
-+        if expect != "accepted" or address not in model.REGISTER_MASK:
-+            raise RaceError(f"{self.name}: the write timed into the reload must be an accepted register write")
-+        if self.busy() or self.time - self.last_load < RING_SETTLED:
-+            raise RaceError(f"{self.name}: the write timed into the reload meets another load")
-+        self.registers[address] = value & model.REGISTER_MASK[address]
-+        self.inflight = []
-+
-     def pixel_reset(self, cycles):
-+        self.land_reload_write()
-         self.check_inflight_before("a pixel reset")
-         cut = []
-         for profile in self.profiles:
-@@ -1173,14 +1290,27 @@ def run_reset_pixel_odd(patterns):
+@@ -1249,14 +1306,27 @@ def run_reset_pixel_odd(patterns):
      run.ring_write(0x02, 0x40)
      run.ring_wait()
      run.frame(1, 2, rows=10)
@@ -180,7 +102,7 @@ index 6afa797..a20437e 100644
      run.ring_wait()
      run.end()
      return run
-@@ -1475,7 +1605,7 @@ def run_ranking(patterns):
+@@ -1697,7 +1767,7 @@ def run_ranking(patterns):
      # own costs are zero, so only distances and candidate order choose the path
      registers = {0x12: 0x00}
      config = model.config_from_registers(registers)
@@ -189,7 +111,7 @@ index 6afa797..a20437e 100644
      start(run)
      for address, value in sorted(registers.items()):
          run.ring_write(address, value)
-@@ -1492,6 +1622,22 @@ def run_ranking(patterns):
+@@ -1714,6 +1784,22 @@ def run_ranking(patterns):
      uncommitted = model.process_frame(run.frames[1], model.config_from_registers(run.registers), 4, history, True)
      if run.profiles[-1].beats == uncommitted.beats:
          raise RuntimeError("ranking: the uncommitted reference does not change the profile")

@@ -118,9 +118,13 @@ def compare_expect(name, before, after, mask, temporal=None):
     """temporal: (tdata bit of the no-temporal-reference flag, script of the run)"""
     old = parse_expect(before)
     new = parse_expect(after)
-    beats = sum(1 for entry in new if isinstance(entry, int))
     if len(old) != len(new):
         return [f"{name}: {len(old)} lines before, {len(new)} after"], None
+    return compare_entries(name, before, old, new, mask, temporal)
+
+
+def compare_entries(name, before, old, new, mask, temporal):
+    beats = sum(1 for entry in new if isinstance(entry, int))
     off = set()
     flag = 0
     if temporal:
@@ -162,6 +166,52 @@ def check_new_expect(name, path, flag_bit, script):
     return problems, f"{len(off)} beats in temporal-off profiles of {profiles}"
 
 
+def compare_extended(name, before, after, mask, flag_bit):
+    """A run that the later release lengthens: the earlier script up to its end line, its frames and its
+    expected beats come first, and are compared as those of a kept run. The beats added are checked as a new
+    run's, against the segments of the later script."""
+    problems = []
+    summaries = []
+    old_script = read_lines(before / f"{name}.script")
+    new_script = read_lines(after / f"{name}.script")
+    if not old_script or new_script[:len(old_script) - 1] != old_script[:-1] or new_script[-1:] != old_script[-1:]:
+        problems.append(f"{name}.script: the earlier script up to its last line is not where the later one starts, "
+                        f"or the last lines differ")
+    old_frames = read_lines(before / f"{name}.frames.hex")
+    new_frames = read_lines(after / f"{name}.frames.hex")
+    if new_frames[:len(old_frames)] != old_frames:
+        problems.append(f"{name}.frames.hex: the earlier frames are not the first of the later ones")
+    if problems:
+        return problems, [f"{name}: lengthened, script or frames differ, not compared further"]
+    summaries.append(f"{name}: lengthened, {len(new_script) - len(old_script)} script lines and "
+                     f"{len(new_frames) - len(old_frames)} frame lines added")
+
+    expect = f"{name}.expect.hex"
+    old = parse_expect(before / expect)
+    new = parse_expect(after / expect)
+    if len(new) < len(old):
+        return problems + [f"{expect}: {len(old)} lines before, {len(new)} after"], summaries
+    temporal = None if flag_bit is None else (flag_bit, before / f"{name}.script")
+    found, summary = compare_entries(expect, before / expect, old, new[:len(old)], mask, temporal)
+    problems += found
+    if summary:
+        summaries.append(summary)
+    added = [number for number in range(len(old) + 1, len(new) + 1) if isinstance(new[number - 1], int)]
+    if len(added) != len(new) - len(old):
+        problems.append(f"{expect}: a comment line among the beats added")
+    summary = f"{expect}: {len(added)} beats added"
+    if flag_bit is not None:
+        off, _ = temporal_off_lines(after / f"{name}.script", after / expect, new)
+        wrong = [number for number in added if bool(new[number - 1] >> flag_bit & 1) != (number in off)]
+        if wrong:
+            problems.append(f"{expect}:{wrong[0]}: bit {flag_bit} is {new[wrong[0] - 1] >> flag_bit & 1} in a "
+                            f"{'temporal-off' if wrong[0] in off else 'temporal-on'} profile added "
+                            f"({len(wrong)} such beats)")
+        summary += f", {len(off & set(added))} in temporal-off profiles"
+    summaries.append(summary)
+    return problems, summaries
+
+
 def compare_rows(name, before, after):
     old = read_lines(before)
     new = read_lines(after)
@@ -189,7 +239,7 @@ def parse_bits(text):
     return mask
 
 
-def compare(before, after, mask, flag_bit=None):
+def compare(before, after, mask, flag_bit=None, extended=()):
     for folder in (before, after):
         if not folder.is_dir():
             raise BadInput(f"{folder}: no such folder")
@@ -201,9 +251,19 @@ def compare(before, after, mask, flag_bit=None):
     problems = []
     summaries = []
     total = 0
+    for run in extended:
+        if not all((folder / f"{run}{suffix}").is_file() for folder in (before, after)
+                   for suffix in (".script", ".frames.hex", ".expect.hex")):
+            raise BadInput(f"--extended {run}: the run's files are not in both folders")
+        found, added = compare_extended(run, before, after, mask, flag_bit)
+        problems += found
+        summaries += added
     for name in old_files:
         if not (after / name).is_file():
             problems.append(f"{name}: missing from {after}")
+            continue
+        if any(name.name == f"{run}{suffix}" for run in extended for suffix in (".script", ".frames.hex",
+                                                                             ".expect.hex")):
             continue
         if name.name.endswith(".expect.hex"):
             temporal = None
@@ -248,6 +308,9 @@ def main():
     parser.add_argument("--no-temporal-bit", type=int, metavar="BIT",
                         help="tdata bit of the no-temporal-reference flag: it may change only in the profiles "
                              "of the first two complete frames after each pixel reset, and is 1 on their beats")
+    parser.add_argument("--extended", action="append", default=[], metavar="RUN",
+                        help="a run that the later release lengthens: the earlier files come first in the later "
+                             "ones, and the beats added are checked as a new run's")
     arguments = parser.parse_args()
     if arguments.bits is None and arguments.no_temporal_bit is None:
         parser.error("give --bits, --no-temporal-bit or both")
@@ -260,7 +323,8 @@ def main():
         if flag_bit is not None:
             if not 0 <= flag_bit < TDATA_BITS or mask >> flag_bit & 1:
                 raise BadInput(f"--no-temporal-bit {flag_bit}: a tdata bit 0 to {TDATA_BITS - 1} not in --bits")
-        problems, summaries, total = compare(arguments.before, arguments.after, mask, flag_bit)
+        problems, summaries, total = compare(arguments.before, arguments.after, mask, flag_bit,
+                                             arguments.extended)
     except BadInput as error:
         print(f"BAD INPUT: {error}")
         return 2

@@ -187,9 +187,9 @@ def replay(generator, name, patterns, scenes, script):
 
 def dispatch(run, command, words):
     numbers = [int(word) for word in words[1:]] if command in (
-        "idle", "ready", "ready_hold", "beats", "pixel_reset", "ring_reset_burst") else None
+        "idle", "ready", "ready_hold", "beats", "pixel_reset", "ring_reset", "ring_reset_burst") else None
     hexes = [int(word, 16) for word in words[1:]] if command.startswith("ring_") and command not in (
-        "ring_reset_burst", "ring_reset_in_packet") else None
+        "ring_reset", "ring_reset_burst", "ring_reset_in_packet") else None
     if command == "idle":
         run.idle(*numbers)
     elif command == "ready":
@@ -200,6 +200,8 @@ def dispatch(run, command, words):
         run.beats(*numbers)
     elif command == "pixel_reset":
         run.pixel_reset(*numbers)
+    elif command == "ring_reset":
+        run.ring_reset(*numbers)
     elif command == "ring_reset_burst":
         run.ring_reset_burst(*numbers)
     elif command == "ring_reset_in_packet":

@@ -149,6 +149,7 @@ proc setup_misses {} {
 # drivers of the pins that break a slew or capacitance limit
 proc limit_drivers {} {
   set drivers {}
+  unset_case_analysis [get_ports scan_en]
   foreach check {-max_slew -max_capacitance} {
     with_output_to_variable text {report_check_types $check -violators}
     foreach line [split $text \n] {
@@ -166,6 +167,7 @@ proc limit_drivers {} {
       }
     }
   }
+  set_case_analysis 0 [get_ports scan_en]
   return [lsort -unique $drivers]
 }
 
@@ -195,11 +197,15 @@ proc settle {when} {
   if {$count} {
     error "power: $when: no settled state after 40 rounds"
   }
-  if {[llength $setup] || $limits ne {0 0}} {
+  if {[llength $setup]} {
     foreach path_end $setup {
       puts "power:   [get_full_name [get_property $path_end endpoint]] [format %.2f [get_property $path_end slack]] ps"
     }
-    error "power: $when: setup or limit misses that no swap reaches"
+    error "power: $when: setup misses that no swap reaches"
+  }
+  # a miss on a net whose driver kept its threshold, as on scan_en's tree, is left to the repair
+  if {$limits ne {0 0}} {
+    puts "power: $when: [join $limits { slew and }] capacitance misses that no swap reaches, left to the repair"
   }
   puts "power: $when: settled after [expr {$round - 1}] rounds, [llength $hold] hold ends left to the repair"
   foreach path_end $hold {

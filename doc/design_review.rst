@@ -20,10 +20,13 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
        ring's reset values at the next frame and the ring refuses writes until a frame arrives. A pixel reset keeps
        or loses the configuration depending on the number of earlier commits. The status handshake fails alike.
      - serious
-     - The toggles were replaced by four-phase level handshakes. Each side drops its half on its own reset and the
-       other side waits for it to fall before a new transfer, so no transfer happens by accident. The shadow copy
-       is always reloaded once after a pixel reset, and a commit is refused while that reload is pending.
-     - ``reset_pixel_odd``, ``reset_pixel_even``, ``reset_ring``
+     - The toggles were replaced by four-phase level handshakes. A ring reset drops the request. A pixel reset
+       keeps an acknowledge while its request is still seen, so a request is never served twice, and the other
+       side waits for each half to fall before a new transfer. The status copy holds through a pixel reset, so it
+       changes only at a capture. The shadow copy is always reloaded once after a pixel reset, and a commit is
+       refused while that reload is pending.
+     - ``reset_pixel_odd``, ``reset_pixel_even``, ``reset_ring``, ``crossing`` (pixel resets swept across a load's
+       acknowledge, and across a status handshake with the status copy's assertion in ``config_sync``)
    * - R2
      - A commit loaded at the first beat of frame N+1 applies to the tail of frame N, whose point 1023, last
        dynamic-program step, backtrack and output are still running.
@@ -95,8 +98,9 @@ flow run that covers the case. Bench runs are selected with ``+test=NAME`` on th
      - serious
      - The reload is requested through the same handshake as a commit. Ring writes are refused from the request
        until the acknowledge, and frames are dropped until the load is done.
-     - assertion in ``config_sync``: the ring registers hold while the load is busy (seen to fire when the
-       refusal is removed, ``ring`` run); ``reset_pixel_odd``
+     - assertion in ``config_sync``: the ring registers hold at every ring edge next to a raised load request
+       (seen to fire with the planted fault ``fault_bank_write_busy``, and not after ring resets of one and two
+       cycles in ``crossing``); ``reset_pixel_odd``
    * - S2
      - Abandoning a profile set ``m_axis_tlast`` on a beat that was already offered, so the payload changed while
        ``m_axis_tvalid`` was high.

@@ -48,6 +48,14 @@ with seven macros and release 2.1's function at 800 MHz, in an outline of its ow
      - R27
      - R28
 
+Every level carries the crossing mend of ``rtl/config_sync.sv``. A pixel reset keeps a load or status
+acknowledge whose request is still seen, so a load request is never served twice and the status copy is
+stable until the ring has taken it, and the bank assertion guards only the ring cycles in which the pixel
+domain can see the load request. Since the mend, ``make signoff`` lays out releases 1.0, 2.0 and 3.0 again
+from the mended RTL and makes releases 1.1, 1.2 and 2.1 by their ECO scripts on those layouts, so each
+level's final DEF differs from that of its release commit. The bench of every release has the ``crossing``
+run. Run R31 signed all six levels off again. The commits in the table hold each release's first sign-off.
+
 Runs are named as in the runs table, beside which each run's record lies. Each clean run is a clean checkout
 of the release commit, on which ``make signoff SIGNOFF_FLAGS=--release`` rebuilt that release and every
 earlier one from an empty build folder.
@@ -297,7 +305,10 @@ the reserved tracks and the use of the timing models.
 Open items
 ~~~~~~~~~~
 
-- Two mutants survive (R03). Neither can be reached by a test, and the bars pass.
+- One mutant of the draw survives: bit 19 of the fourth sorted strength held at 0, which no input reaches by
+  the reason worked in R03 (not proved). The inverted COMMIT comparison in the register ring's refusal term
+  fails the ``crossing`` run, whose timed write and COMMIT complete in the first ring cycle of a reload
+  (R31).
 - The memories have no layout in the kit and typical-only timing views. Their paths, power and the drop are
   estimates, the GDS holds them as empty cells, and LVS took them as black boxes.
 - The flow needs the router hook in ``tools/`` to keep the clock trunks on M5 to M7. Without it the trunk

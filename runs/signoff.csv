@@ -1,34 +1,34 @@
 name,figure,value
 height_engine,bench_latency_cycles,2370
 height_engine,bench_profile_cycles,65536
-height_engine,cell_area_um2,6555.12
+height_engine,cell_area_um2,6546.7
 height_engine,core_area_um2,49542.7
 height_engine,die_area_um2,51985.7
 height_engine,excepted_endpoints,720
 height_engine,exceptions,6
-height_engine,hold_slack_ns,0.003266
+height_engine,hold_slack_ns,0.003667
 height_engine,max_delays_ns,1.25
 height_engine,period_ns,1.25
-height_engine,power_mw,64.2513
-height_engine,setup_slack_ns,0.094307
-height_engine,synth_cells,35156
+height_engine,power_mw,64.2126
+height_engine,setup_slack_ns,0.057327
+height_engine,synth_cells,35152
 height_engine,timed_endpoints,40916
-height_engine,wire_length_um,253047
+height_engine,wire_length_um,252249
 height_engine_1_1,bench_latency_cycles,2370
 height_engine_1_1,bench_profile_cycles,65536
-height_engine_1_1,cell_area_um2,6567.84
+height_engine_1_1,cell_area_um2,6559.6
 height_engine_1_1,core_area_um2,49542.7
 height_engine_1_1,die_area_um2,51985.7
 height_engine_1_1,excepted_endpoints,720
 height_engine_1_1,exceptions,6
-height_engine_1_1,hold_slack_ns,0.003262
+height_engine_1_1,hold_slack_ns,0.003667
 height_engine_1_1,max_delays_ns,1.25
 height_engine_1_1,period_ns,1.25
-height_engine_1_1,power_mw,64.2522
-height_engine_1_1,setup_slack_ns,0.094307
-height_engine_1_1,synth_cells,35149
+height_engine_1_1,power_mw,64.2134
+height_engine_1_1,setup_slack_ns,0.057327
+height_engine_1_1,synth_cells,35229
 height_engine_1_1,timed_endpoints,40932
-height_engine_1_1,wire_length_um,254015
+height_engine_1_1,wire_length_um,253265
 height_engine_1_2,bench_latency_cycles,2370
 height_engine_1_2,bench_profile_cycles,65536
 height_engine_1_2,cell_area_um2,6561.6

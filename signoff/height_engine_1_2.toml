@@ -52,14 +52,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["clkbuf_*", "memory_clock*", "backtrack.backtrack_gate.gate", "path_cost.cost_gate.gate", "ring.bank_gate.gate", "smoother.line_gate.gate", "stream.output_gate.gate"]
 reason = "the clock network's 301 cells (288 tree buffers, 8 memory clock buffers and 5 clock gates) are swapped from LVT and SLVT to their RVT twins in place, and its 192 leaf buffers are downsized from BUFx12f to BUFx10: each keeps its origin, orientation, input net and sinks, and only the leaf buffers' own nets are routed again; insertion and skew at SS are held to their limits by make power_layout_checks"
 
-# Goals: the standard-cell power of at least 5% below release 1.1's 17.64 mW, the setup guard at every
-# corner, and, from the plan, the 19,864 swaps that the flow's timing keeps and the repair's few resizes,
-# the 49 hold cells at the memory inputs and the repair's 36, and the 300 nets that the layout routes with
-# the repair's and the neighbours that the router moves (500 in R16).
+# Goals: the standard-cell power of at least 5% below release 1.1's 17.607 mW, the setup guard at every
+# corner, and, from the swap step before routing, the 20,772 swaps that the flow's timing keeps and the
+# repair's few resizes,
+# the hold cells at the memory inputs and the repair's (49 and 36 in R16, 86 and 6 in R31), and the nets
+# that the layout routes with the repair's and the neighbours that the router moves (500 in R16, 390 in R31).
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 16.76
+max = 16.72
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
@@ -75,7 +76,7 @@ min = 0.010
 
 [[goal]]
 figure = "cells_resized"
-max = 19900
+max = 20800
 
 [[goal]]
 figure = "cells_added"

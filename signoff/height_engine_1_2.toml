@@ -56,7 +56,7 @@ reason = "the clock network's 301 cells (288 tree buffers, 8 memory clock buffer
 # corner, and, from the swap step before routing, the 20,772 swaps that the flow's timing keeps and the
 # repair's few resizes,
 # the hold cells at the memory inputs and the repair's (49 and 36 in R16, 86 and 6 in R31), and the nets
-# that the layout routes with the repair's and the neighbours that the router moves (500 in R16, 390 in R31).
+# that the layout routes with the repair's and the neighbours that the router moves (500 in R16, 504 in R31).
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"

@@ -523,6 +523,9 @@ include). The integration notes list what differs for the chip team.
 Open items
 ~~~~~~~~~~
 
+- Made again on release 2.0's layout with the crossing mend, the change's new wires couple to clock nets, and
+  7 of 19 lines of the clock figures differ from release 2.0's by 0.1 ps, so ``make r21_layout_checks`` fails
+  its clock check (R31). The release's own sign-off is not affected.
 - Each tapped net of release 2.0 (the largest has 44 pins) and each spare group's tie net is routed again as
   a whole, not only by a branch to its new pin. The extracted timing of every path through them was read
   (R21, R22).

@@ -127,6 +127,9 @@ Each item is stated in full, with its runs, under its release in [Releases](doc/
 
 - The six levels with the crossing mend were signed off in R31 on a build folder kept from earlier runs of
   the same session, not by a clean-checkout release run.
+- Release 2.1's own check of the clock figures fails: on the layout with the mend, 7 of 19 lines differ from
+  release 2.0's by 0.1 ps, since the change's new wires couple to clock nets. Every other own check passed
+  (R31).
 - Release 3.1 is not signed off. Its plan (R29) and change (R30) were made on release 3.0's layout before the
   mend, which the mend replaces, so the change must be planned again. Before the mend its sign-off failed the
   goal of at most 73 rerouted nets (74), 7 of 18 clock figure lines differed from release 3.0's by up to

@@ -287,3 +287,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 23,702 (unchanged)
      - r30_release_3_1_signoff.rst
+   * - R31
+     - the crossing mend: releases 1.0 to 3.0 laid out and signed off again
+     - +57.3 (release 1.0)
+     - 0
+     - +3.7 (FF, release 1.0, an estimate)
+     - 0 after 3 rounds (release 1.0)
+     - 0
+     - 27,337 (6,547 cells, 20,790 macros; release 1.0)
+     - r31_crossing_mend.rst

@@ -92,6 +92,22 @@ The views were then copied from the build into ``views/``. A whole sign-off on t
 committed views and record rows, then gave::
 
   SIGNOFF PASS height_engine: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS height_engine_1_1: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS height_engine_1_2: 31 passed; not applicable: antenna, levels, faults
+
+Releases 2.0, 2.1 and 3.0 were signed off with the views already in place::
+
+  SIGNOFF PASS height_engine_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS height_engine_2_1: 31 passed; not applicable: antenna, levels, record
+  SIGNOFF PASS height_engine_k4: 30 passed; not applicable: frozen, antenna, levels, record
+
+Their record checks wrote the rows and so compared nothing.
+
+Own checks: every layout check of releases 1.0, 1.1, 1.2, 2.0 and 3.0 passed, and every equivalence proof
+ended EQUIVALENT. Release 2.1's clock check failed: 7 of 19 clock figure lines differ from release 2.0's by
+0.1 ps, from coupling of the change's new wires to clock nets. Release 3.0's memory-input hold and timing by
+unit, and release 3.1's copy checks, were not run in this chain, which was stopped at release 3.0's second
+sign-off. No clean-checkout release run was made. A fresh-clone CI run of commit f02e632 took 11 min 24 s.
 
 .. list-table:: Main figures with the mend (R31)
    :header-rows: 1
@@ -126,6 +142,12 @@ committed views and record rows, then gave::
      - 21.865
      - 1.35%
      - 3564613c...
+   * - 2.1
+     - as release 2.0's, on the changed paths within the goals
+     - within the goals (6 ps at FF)
+     - n/a
+     - n/a
+     - e926fe8b...
    * - 3.0, the four-candidate derivative
      - +58.8 / +224.5 / +312.0
      - +22.0 / +7.9

@@ -62,19 +62,19 @@ height_engine_1ghz,timed_endpoints,41056
 height_engine_1ghz,wire_length_um,262288
 height_engine_2_1,bench_latency_cycles,2370
 height_engine_2_1,bench_profile_cycles,65536
-height_engine_2_1,cell_area_um2,6817.65
+height_engine_2_1,cell_area_um2,6766.94
 height_engine_2_1,core_area_um2,49542.7
 height_engine_2_1,die_area_um2,51985.7
 height_engine_2_1,excepted_endpoints,720
 height_engine_2_1,exceptions,6
-height_engine_2_1,hold_slack_ns,0.008398
+height_engine_2_1,hold_slack_ns,0.008994
 height_engine_2_1,max_delays_ns,1
 height_engine_2_1,period_ns,1
-height_engine_2_1,power_mw,80.4961
-height_engine_2_1,setup_slack_ns,0.04097
-height_engine_2_1,synth_cells,36209
+height_engine_2_1,power_mw,79.8762
+height_engine_2_1,setup_slack_ns,0.029249
+height_engine_2_1,synth_cells,36186
 height_engine_2_1,timed_endpoints,41064
-height_engine_2_1,wire_length_um,265318
+height_engine_2_1,wire_length_um,262889
 height_engine_3_1,bench_latency_cycles,2367
 height_engine_3_1,bench_profile_cycles,65536
 height_engine_3_1,cell_area_um2,6299.3

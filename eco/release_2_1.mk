@@ -126,7 +126,7 @@ $(R21_DIR)/round_a/inputs.sha256: $(R21_DIR)/cone/edits.tcl $(R21_ROUND_SCRIPTS)
 $(R21_DIR)/round_a/repair.tcl: $(R21_DIR)/round_a/inputs.sha256
 	$(call r21_round,$(abspath $(R21_DIR))/cone/edits.tcl,$(R21_DIR)/round_a,$(R21_DIR)/round_a/finish)
 
-$(R21_DIR)/round_b/inputs.sha256: $(R21_DIR)/round_a/repair.tcl FORCE
+$(R21_DIR)/round_b/inputs.sha256: $(R21_DIR)/round_a/repair.tcl $(R21_DIR)/round_a/inputs.sha256 FORCE
 	$(call update_stamp,$(filter-out FORCE,$^) $(R21_DIR)/cone/edits.tcl,round b)
 
 $(R21_ODB) $(R21_DEF) &: $(R21_DIR)/round_b/inputs.sha256

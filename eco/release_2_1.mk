@@ -77,7 +77,10 @@ SPARE_LIBS = $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120
 PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 R21_START_DB = $(GRADE_ODB)
 R21_START_DEF = $(GRADE_DEF)
-r21_env = FLOW_SETTINGS=$(R21_SETTINGS) FUNC_SDC=$(R21_SDC)
+# The changed nets keep three tracks clear of every clock wire on its own layer and, from M4 up, one track clear
+# of its footprint on the layers just above and below, so that the clock nets keep release 2.0's extraction
+# closely enough for the clock figures to stay release 2.0's.
+r21_env = FLOW_SETTINGS=$(R21_SETTINGS) FUNC_SDC=$(R21_SDC) ECO_CLOCK_HALO=3 ECO_CLOCK_CROSS=1 ECO_CLOCK_CROSS_FROM=M4
 
 .PHONY: r21_synth r21_cone r21_layout r21_gds r21_views r21_release_views r21_equiv r21_layout_checks \
   r21_signoff r21_slack r21_memory_hold r21_timing r21_picture

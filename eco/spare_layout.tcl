@@ -217,14 +217,23 @@ foreach net [$block getNets] {
 puts "eco: $held nets held as special wires, $held_shapes shapes"
 
 # With ECO_CLOCK_HALO tracks, the tracks beside every clock wire are blocked for the changed nets, so that
-# no new wire runs next to a clock wire and the clock nets keep the release's coupling. M2 stubs of 1 um
-# or less are left open, since they reach cell pins that the changed nets may share.
+# no new wire runs next to a clock wire and the clock nets keep the release's coupling. With ECO_CLOCK_CROSS
+# tracks as well, the signal layers just above and below a clock wire, from ECO_CLOCK_CROSS_FROM up, are
+# blocked over its footprint, widened by that many of their own tracks, so that no new wire crosses a clock
+# wire on a neighbouring layer there either; the layers below ECO_CLOCK_CROSS_FROM stay open for pin access.
+# M2 stubs of 1 um or less are left open, since they reach cell pins that the changed nets may share.
 set clock_halo [expr {[info exists ::env(ECO_CLOCK_HALO)] ? $::env(ECO_CLOCK_HALO) : 0}]
+set clock_cross [expr {[info exists ::env(ECO_CLOCK_CROSS)] ? $::env(ECO_CLOCK_CROSS) : -1}]
 if {$clock_halo > 0} {
+  set crossed 0
   set blocked 0
   set stub [expr {[$block getDbUnitsPerMicron]}]
   set tech [ord::get_db_tech]
   lassign [lmap name $signal_layers { [$tech findLayer $name] getRoutingLevel }] lowest highest
+  set cross_lowest $lowest
+  if {[info exists ::env(ECO_CLOCK_CROSS_FROM)]} {
+    set cross_lowest [[$tech findLayer $::env(ECO_CLOCK_CROSS_FROM)] getRoutingLevel]
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -252,10 +261,26 @@ if {$clock_halo > 0} {
           odb::dbObstruction_create $block $layer [expr {[$box xMin] - $gap}] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]
         }
         incr blocked
+        if {$clock_cross < 0} {
+          continue
+        }
+        foreach next [list [expr {$level - 1}] [expr {$level + 1}]] {
+          if {$next < $cross_lowest || $next > $highest} {
+            continue
+          }
+          set next_layer [$tech findRoutingLayer $next]
+          set margin [expr {$clock_cross * [$next_layer getPitch]}]
+          odb::dbObstruction_create $block $next_layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+          incr crossed
+        }
       }
     }
   }
   puts "eco: $blocked clock wire shapes blocked with a halo of $clock_halo tracks for the changed nets"
+  if {$clock_cross >= 0} {
+    puts "eco: $crossed footprints on the neighbouring layers from [[$tech findRoutingLayer $cross_lowest] getName] up blocked, widened by $clock_cross tracks"
+  }
 }
 
 set_routing_layers -signal [join $signal_layers -]

@@ -48,13 +48,11 @@ with seven macros and release 2.1's function at 800 MHz, in an outline of its ow
      - R27
      - R28
 
-Every level carries the crossing mend of ``rtl/config_sync.sv``. A pixel reset keeps a load or status
-acknowledge whose request is still seen, so a load request is never served twice and the status copy is
-stable until the ring has taken it, and the bank assertion guards only the ring cycles in which the pixel
-domain can see the load request. Since the mend, ``make signoff`` lays out releases 1.0, 2.0 and 3.0 again
-from the mended RTL and makes releases 1.1, 1.2 and 2.1 by their ECO scripts on those layouts, so each
-level's final DEF differs from that of its release commit. The bench of every release has the ``crossing``
-run. Run R31 signed all six levels off again. The commits in the table hold each release's first sign-off.
+Every level's final DEF comes from the RTL with the crossing mend, whose handshake the specification gives
+(Configuration): ``make signoff`` lays out releases 1.0, 2.0 and 3.0 from it and makes releases 1.1, 1.2 and
+2.1 by their ECO scripts on those layouts. The commits in the table hold each release as it was first signed
+off, on layouts from the RTL before the mend, and the figures below are theirs unless a row says otherwise.
+Clean run R32 signed off the layouts of today's tree at every level.
 
 Runs are named as in the runs table, beside which each run's record lies. Each clean run is a clean checkout
 of the release commit, on which ``make signoff SIGNOFF_FLAGS=--release`` rebuilt that release and every
@@ -240,7 +238,8 @@ The table holds the figures of every release against the specification.
      - none unknown, RTL and routed netlist
      - ``make four-state``, R11; R13; R16; R19; R22; R27
    * - standard-cell power at TT
-     - at least 5% below release 1.1 (at most 16.76 mW)
+     - at least 5% below release 1.1 (at most 16.76 mW against the 17.645 mW of R14; at most 16.727 mW against
+       the 17.607 mW of release 1.1 with the mend)
      - 17.64 mW
      - 17.645 mW
      - 16.646 mW, 5.66% below
@@ -495,7 +494,9 @@ release 2.0's cells, places, clock tree, pins, outline and constraints stay. It 
   copy, and ``make r21_cone`` finds the changed registers, cuts their cones at nets that release 2.0 already
   has and maps them onto spare gates and flip-flops (``eco/spare_cone.py``). ``make r21_layout`` makes the
   edits, routes only the changed nets and splices their wires into release 2.0's (``eco/spare_layout.tcl``,
-  ``eco/splice_def.py``, ``eco/spare_import.tcl``). It then times the extracted wires and writes spare hold
+  ``eco/splice_def.py``, ``eco/spare_import.tcl``). The changed nets keep three tracks clear of every clock
+  wire on its own layer and, from M4 up, one track clear of its footprint on the layers just above and below,
+  so that the clock nets keep release 2.0's extraction and release 2.0's clock figures hold. It then times the extracted wires and writes spare hold
   cells for the ends under the ECO stage's hold target (``eco/spare_finish.tcl``). A second round makes the
   plan and those repairs again from the start and must leave no repair. ``make r21_gds``, ``make r21_views``,
   ``make r21_layout_checks``, ``make r21_equiv``, ``make r21_signoff``, ``make r21_memory_hold`` and ``make
@@ -518,14 +519,15 @@ include). The integration notes list what differs for the chip team.
 
 .. figure:: layout_release_2_1_change.png
 
-   The changed nets (highlighted) over release 2.0's cells.
+   The changed nets (highlighted) over release 2.0's cells, from R32.
 
 Open items
 ~~~~~~~~~~
 
-- Made again on release 2.0's layout with the crossing mend, the change's new wires couple to clock nets, and
-  7 of 19 lines of the clock figures differ from release 2.0's by 0.1 ps, so ``make r21_layout_checks`` fails
-  its clock check (R31). The release's own sign-off is not affected.
+- The clock figures equal release 2.0's at the 0.1 ps that ``make r21_layout_checks`` prints, but not the
+  extraction beneath them: 47 clock nets still differ from release 2.0's, by up to 0.37 fF in one coupling,
+  and the total of one net (``clknet_leaf_2__10362_``) falls by 0.21 fF. The differences come from crossings
+  on M2 and M3, which stay open for pin access, and from wires two or more layers away (R32).
 - Each tapped net of release 2.0 (the largest has 44 pins) and each spare group's tie net is routed again as
   a whole, not only by a branch to its new pin. The extracted timing of every path through them was read
   (R21, R22).
@@ -629,6 +631,9 @@ Release 3.1 adds the list-full flag on ``m_axis_tdata[54]`` to release 3.0, made
 3.0's spare cells, and the tests that release 3.0 left open. It is the level ``height_engine_3_1``, and it is
 not signed off yet: its sign-off (R30) fails one goal, 74 rerouted nets against at most 73, and its own clock
 check finds 7 of 18 clock figure lines 0.1 to 0.2 ps off release 3.0's. No clean release run has been made.
+Its plan (R29) and change (R30) were made on release 3.0's layout before the crossing mend, and ``make
+r31_release`` runs as it stands at commit d62ed5d. On today's release 3.0 layout the change must be planned
+again.
 
 - ``eco/release_3_1.patch`` holds the RTL, model, case generator and model tests. ``make r31_tree`` applies it
   to a copy of release 3.0's tree in ``build/release_3_1/tree/`` and writes the cases again.
@@ -655,7 +660,8 @@ Open items
 - The sign-off goal on rerouted nets fails (74 against 73). The goal came from an earlier plan, and the RTL
   changed after it (R29, attempt 5). The plan must tap fewer nets.
 - Seven clock figure lines differ from release 3.0's by up to 0.2 ps, from coupling of the new wires to 82 clock
-  nets, so ``make r31_layout_checks`` fails.
+  nets, so ``make r31_layout_checks`` fails. The change keeps three tracks clear beside the clock wires but
+  not, as release 2.1's now does, their footprints on the neighbouring layers from M4 up.
 - Bit 54's hold logic taps the net into the port's buffer, and the clock-to-output arc of bit 54 grows from
   400.6 to 463.7 ps at SS.
 - The one-cycle pixel reset in ``reset_pixel_odd`` catches the lost reset of ``path_cost.stage4_valid`` only at

@@ -720,8 +720,9 @@ The clock network's cells change with them, so the tree keeps its cells, places
 and wires and its insertion stays within 350 ps and its skew within 80 ps at
 SS. The memory inputs get hold cells until their hold at FF is at least 20 ps
 at sign-off, which covers their typical-only timing views, and every other end
-keeps the flow's 5 ps margin. The standard-cell power goal is 16.76 mW at TT on
-the workload, 5% below release 1.1. The ECO's sign-off configuration,
+keeps the flow's 5 ps margin. The standard-cell power goal is at most 16.72 mW
+at TT on the workload, 5% below release 1.1's 17.607 mW (16.727 mW) rounded
+down. The ECO's sign-off configuration,
 signoff/height_engine_1_2.toml, proves the netlist against release 1.1's
 synthesis and holds a frozen table from release 1.1's final DEF.
 

@@ -296,3 +296,12 @@ Area is standard-cell plus macro area in um2 at the stage reached.
      - 0
      - 27,337 (6,547 cells, 20,790 macros; release 1.0)
      - r31_crossing_mend.rst
+   * - R32
+     - clean run of the layouts with the crossing mend: releases 1.0 to 3.0 signed off
+     - +57.3 (release 1.0)
+     - 0
+     - +3.7 (FF, release 1.0, an estimate)
+     - 0 after 3 rounds (release 1.0)
+     - 0
+     - 27,337 (6,547 cells, 20,790 macros; release 1.0)
+     - r32_clean_run_mend.rst

@@ -433,7 +433,9 @@ The first cycles after each reset:
 * Ring domain: a packet that starts in one of the first three cycles after
   ``ring_rst_n`` rises is ignored, because the node joins the ring only at an
   idle cycle seen after its synchronized reset has ended. The next packet
-  after an idle cycle is answered.
+  after an idle cycle is answered. The ring stays busy through the seventh
+  ``ring_clk`` cycle after ``ring_rst_n`` rises, so in a packet that starts in
+  the fourth cycle a write is refused and STATUS[0] reads 1.
 
 Contended resources
 -------------------

@@ -536,13 +536,13 @@ The load is a four-phase handshake on level signals, each bit through
 * pixel to ring: ``load_acknowledge``, and ``reload_wanted``, set by the pixel
   reset and cleared by a completed load
 
-The ring is busy while ``load_request`` or the synchronized acknowledge is
-high. COMMIT sets ``load_request`` when the ring is not busy and
-``reload_wanted`` is low. When the ring is not busy and ``reload_wanted`` is
-high, it sets ``load_request`` by itself. ``load_request`` falls when the
-acknowledge arrives. Ring registers never change while busy, so writes are
-refused then, and COMMIT is also refused while the pixel domain awaits its
-reload.
+The ring is busy while ``load_request``, the synchronized acknowledge or
+``ring_resetting`` is high. COMMIT sets ``load_request`` when the ring is not
+busy and ``reload_wanted`` is low. When the ring is not busy and
+``reload_wanted`` is high, it sets ``load_request`` by itself.
+``load_request`` falls when the acknowledge arrives. Ring registers never
+change while busy, so writes are refused then, and COMMIT is also refused
+while the pixel domain awaits its reload.
 
 The pixel domain loads when the synchronized request is high, its acknowledge
 is low and the ring is not resetting, at once if ``reload_wanted`` is set and
